@@ -9,10 +9,11 @@ LANE_LOGS := $(LANE_BUILD)/logs
 LANE_CORNERS := SS TT FF
 
 lane_rtl := $(shell tclsh flow/lib/design_files.tcl $(LANE_DESIGN))
-lane_flow := $(filter-out flow/lib/top_%,$(wildcard flow/lib/*.tcl)) flow/mayfly_lane/setup.tcl constraints/mayfly_lane.sdc
+lane_flow := $(filter-out flow/lib/top_% flow/lib/cts.tcl flow/lib/route.tcl,$(wildcard flow/lib/*.tcl)) flow/mayfly_lane/setup.tcl constraints/mayfly_lane.sdc
+lane_flow_routed := $(lane_flow) flow/lib/cts.tcl flow/lib/route.tcl
 lane_env := DESIGN_JSON=$(LANE_DESIGN) BUILD_DIR=$(LANE_BUILD) THREADS=$(THREADS)
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-global-place lane-place lane-abstract lane-check ci-lane clean-lane FORCE
+.PHONY: lane-synth lane-floorplan lane-pdn lane-global-place lane-place lane-cts lane-route lane-final lane-abstract lane-check ci-lane clean-lane FORCE
 
 lane-synth: $(LANE_BUILD)/1_synth.v
 lane-floorplan: $(LANE_BUILD)/2_floorplan.odb
@@ -77,13 +78,49 @@ $(LANE_BUILD)/4_3_detail_place.odb: $(LANE_BUILD)/detail.hash
 	$(call run,4_3_detail_place,STEP=detail $(OPENROAD) -no_init -no_splash -exit flow/mayfly_lane/place.tcl)
 
 # each corner's view in a session of its own, since a session with several gives every view the slow clock-to-output
-$(LANE_BUILD)/abstract.hash: FORCE | $(LANE_BUILD)/4_3_detail_place.odb
-	$(call stamp,$(LANE_BUILD)/4_3_detail_place.odb flow/mayfly_lane/abstract.tcl $(lane_flow),$(THREADS))
+$(LANE_BUILD)/abstract.hash: FORCE | $(LANE_BUILD)/final/mayfly_lane.odb
+	$(call stamp,$(LANE_BUILD)/final/mayfly_lane.odb flow/mayfly_lane/abstract.tcl $(lane_flow_routed),$(THREADS))
 
 $(LANE_BUILD)/mayfly_lane_%.lib: $(LANE_BUILD)/abstract.hash
 	$(call run,5_abstract_$*,CORNER=$* $(OPENROAD) -no_init -no_splash -exit flow/mayfly_lane/abstract.tcl)
 
 $(LANE_BUILD)/mayfly_lane.lef: $(LANE_BUILD)/mayfly_lane_SS.lib
+
+# clock tree, routing and the final database, each a stage of its own
+lane-cts: $(LANE_BUILD)/5_1_cts.odb
+lane-route: $(LANE_BUILD)/6_2_detail_route.odb
+lane-final: $(LANE_BUILD)/final/mayfly_lane.gds
+
+$(LANE_BUILD)/cts.hash: FORCE | $(LANE_BUILD)/4_3_detail_place.odb
+	$(call stamp,$(LANE_BUILD)/4_3_detail_place.odb flow/mayfly_lane/cts.tcl $(lane_flow_routed),$(THREADS))
+
+$(LANE_BUILD)/5_1_cts.odb: $(LANE_BUILD)/cts.hash
+	$(call run,5_1_cts,$(OPENROAD) -no_init -no_splash -exit flow/mayfly_lane/cts.tcl)
+
+$(LANE_BUILD)/grt.hash: FORCE | $(LANE_BUILD)/5_1_cts.odb
+	$(call stamp,$(LANE_BUILD)/5_1_cts.odb flow/mayfly_lane/route.tcl $(lane_flow_routed),$(THREADS))
+
+$(LANE_BUILD)/6_1_global_route.odb: $(LANE_BUILD)/grt.hash
+	$(call run,6_1_global_route,STEP=global $(OPENROAD) -no_init -no_splash -exit flow/mayfly_lane/route.tcl)
+
+$(LANE_BUILD)/drt.hash: FORCE | $(LANE_BUILD)/6_1_global_route.odb
+	$(call stamp,$(LANE_BUILD)/6_1_global_route.odb flow/mayfly_lane/route.tcl $(lane_flow_routed),$(THREADS))
+
+$(LANE_BUILD)/6_2_detail_route.odb: $(LANE_BUILD)/drt.hash
+	$(call run,6_2_detail_route,STEP=detail $(OPENROAD) -no_init -no_splash -exit flow/mayfly_lane/route.tcl)
+
+$(LANE_BUILD)/final.hash: FORCE | $(LANE_BUILD)/6_2_detail_route.odb
+	$(call stamp,$(LANE_BUILD)/6_2_detail_route.odb flow/mayfly_lane/route.tcl scripts/stream_gds.sh $(lane_flow_routed),$(THREADS))
+
+$(LANE_BUILD)/final/mayfly_lane.odb: $(LANE_BUILD)/final.hash
+	$(call run,7_final,STEP=final $(OPENROAD) -no_init -no_splash -exit flow/mayfly_lane/route.tcl)
+
+lane_gds := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+lane_lefs := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_64x256 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+$(LANE_BUILD)/final/mayfly_lane.gds: $(LANE_BUILD)/final/mayfly_lane.odb
+	$(call run,7_gds,scripts/stream_gds.sh mayfly_lane $(LANE_BUILD)/final/mayfly_lane.def $@ "$(lane_lefs)" "$(lane_gds)")
 
 # own checks of the placed lane against the floorplan, scan and library targets
 lane-check: $(LANE_BUILD)/4_1_global_place.odb
@@ -114,3 +151,6 @@ lane-picture: $(LANE_BUILD)/4_3_detail_place.odb
 sju-picture: $(SJU_BUILD)/5_detail.odb
 	ODB=$< DEF=$(SJU_BUILD)/5_detail.def $(OPENROAD) -no_init -no_splash -exit scripts/write_def.tcl > $(SJU_LOGS)/picture.log 2>&1
 	$(PYTHON_EXE) scripts/layout_picture.py $(SJU_BUILD)/5_detail.def doc/images/mayfly_sju_placed.png 480 $(LANE_VIEWS)/mayfly_lane.lef
+
+# simulations and checks of the project's own
+-include mk/*.mk

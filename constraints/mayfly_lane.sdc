@@ -24,7 +24,8 @@ if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
 }
 
 # drivers and loads
-set inputs [get_ports {rst_n in_*_valid in_*_data* in_*_keep* in_*_end in_union out_ready bist_start scan_en scan_in*}]
+set inputs [get_ports {rst_n in_*_data* in_*_keep* in_*_end in_union bist_start scan_en scan_in*}]
+set handshakes [get_ports {in_a_valid in_b_valid out_ready}]
 set outputs [all_outputs]
 set results [get_ports {out_valid out_data* out_keep* out_end}]
 # The lane's views are written without drivers, since write_timing_model would count a driver into every arc.
@@ -40,5 +41,10 @@ set outside [at_mean_arrival core_clk]
 set budget 533.3
 set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
+
+# The handshake inputs come straight from the top's flops beside the lane's pin edge and feed the lane's clock
+# gates, whose clock arrives a gated subtree ahead of the registers. They get 40% of the period outside.
+set_input_delay {*}$outside -max 355.6 $handshakes
+set_input_delay {*}$outside -min 0 $handshakes
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs

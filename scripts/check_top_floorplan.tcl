@@ -101,6 +101,17 @@ foreach area $areas {
   lassign $area x0 y0 x1 y1
   set placement_area [expr {$placement_area + ($x1 - $x0) * ($y1 - $y0)}]
 }
+
+# routing corridors: hard blockages over the whole height beside the lanes, where no cell is placed
+set corridors 0
+foreach blockage [$block getBlockages] {
+  lassign [box_um [$blockage getBBox]] x0 y0 x1 y1
+  if {![$blockage isSoft] && $y0 <= 1e-3 && $y1 >= $die_height - 1e-3} {
+    set placement_area [expr {$placement_area - ($x1 - $x0) * ($y1 - $y0)}]
+    incr corridors
+  }
+}
+puts "routing corridors: $corridors"
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] eq $lane_cell} {
@@ -164,7 +175,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {$intruders} {
+# Global placement leaves cells overlapping the fences' edges until they are legalized, so there it is a note.
+if {$intruders && [info exists ::env(UNLEGALIZED)]} {
+  puts "note: $intruders cells overlap the channels or margins before legalization"
+} elseif {$intruders} {
   fail "$intruders cells stand in the channels or margins"
 }
 puts "keep-outs: [llength $keep_outs] channels and margins"

@@ -16,10 +16,16 @@ load_ff = 5
 
 [[timing.port]]
 name = "*"
-input_pct = [0, 60]
+input_pct = [0, 40]
 output_pct = [0, 60]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# the handshakes that feed the clock gates keep 40% outside, every other input 60%
+[[timing.port]]
+name = ["rst_n", "in_a_data*", "in_b_data*", "in_a_keep*", "in_b_keep*", "in_a_end", "in_b_end", "in_union", "bist_start"]
+modes = ["func"]
+input_pct = [0, 60]
 
 [[timing.port]]
 name = ["out_valid", "out_data*", "out_keep*", "out_end"]

@@ -214,3 +214,119 @@ proc pull_out_of_columns {columns} {
   }
   puts "placement: $moved cells moved off the lane columns"
 }
+
+# A net that crosses a lane column must run in the column's channel or one of its margins, since over a lane
+# only M7 is free and it is vertical. Each such net gets a buffer on either side of the column at the height of
+# the band that costs it the least climb, so that the global router finds the crossing in the band, and the span
+# between them is left to the router alone. Bands are filled up
+# to their share of tracks, the nets that lose most by a second choice first.
+proc buffer_crossings {columns bands per_um cell land_cell} {
+  set master [[ord::get_db] findMaster $cell]
+  set land_master [[ord::get_db] findMaster $land_cell]
+  set ::crossing_spans {}
+  set inserted 0
+  foreach column $columns {
+    lassign $column x0 x1
+    set crossings {}
+    foreach net [[block] getNets] {
+      if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+        continue
+      }
+      set driver ""
+      set pins {}
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        if {[$iterm isOutputSignal]} {
+          set driver [list $iterm $x $y]
+        } elseif {[$iterm isInputSignal]} {
+          lappend pins [list $iterm $x $y]
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      lassign $driver iterm dx dy
+      if {$dx < $x0} {
+        set side west
+      } elseif {$dx > $x1} {
+        set side east
+      } else {
+        continue
+      }
+      set far {}
+      set far_y 0.0
+      foreach pin $pins {
+        lassign $pin load x y
+        if {($side eq "west" && $x > $x1) || ($side eq "east" && $x < $x0)} {
+          lappend far $load
+          set far_y [expr {$far_y + $y}]
+        }
+      }
+      if {![llength $far]} {
+        continue
+      }
+      set far_y [expr {$far_y / [llength $far]}]
+      set costs {}
+      foreach band $bands {
+        lassign $band y0 y1
+        set center [expr {($y0 + $y1) / 2}]
+        lappend costs [expr {abs($dy - $center) + abs($far_y - $center)}]
+      }
+      set sorted [lsort -real $costs]
+      lappend crossings [list [expr {[lindex $sorted 1] - [lindex $sorted 0]}] $net $side $far $costs [expr {$dy + $far_y}]]
+    }
+
+    # assignment by regret, then an even spread inside each band in the order of the nets' heights
+    set capacity {}
+    foreach band $bands {
+      lassign $band y0 y1
+      lappend capacity [expr {int([um [expr {$y1 - $y0}]] * $per_um)}]
+    }
+    set members [lrepeat [llength $bands] {}]
+    foreach crossing [lsort -real -decreasing -index 0 $crossings] {
+      set costs [lindex $crossing 4]
+      set order [lsort -indices -real $costs]
+      set chosen [lindex $order 0]
+      foreach index $order {
+        if {[lindex $capacity $index] > 0} {
+          set chosen $index
+          break
+        }
+      }
+      lset capacity $chosen [expr {[lindex $capacity $chosen] - 1}]
+      lset members $chosen [concat [lindex $members $chosen] [list $crossing]]
+    }
+    foreach band $bands nets $members {
+      lassign $band y0 y1
+      set count [llength $nets]
+      set index 0
+      foreach crossing [lsort -real -index 5 $nets] {
+        lassign $crossing regret net side far
+        set y [expr {int($y0 + ($index + 0.5) * ($y1 - $y0) / $count)}]
+        set near_x [expr {$side eq "west" ? $x0 - [dbu 1.0] : $x1 + [dbu 1.0]}]
+        set far_x [expr {$side eq "west" ? $x1 + [dbu 1.0] : $x0 - [dbu 1.0]}]
+        set launch [odb::dbInst_create [block] $master crossing_launch_$inserted]
+        set land [odb::dbInst_create [block] $land_master crossing_land_$inserted]
+        set span [odb::dbNet_create [block] crossing_$inserted]
+        set output [odb::dbNet_create [block] crossing_out_$inserted]
+        foreach load $far {
+          $load disconnect
+          $load connect $output
+        }
+        [$launch findITerm A] connect $net
+        [$launch findITerm Y] connect $span
+        [$land findITerm A] connect $span
+        [$land findITerm Y] connect $output
+        $launch setLocation $near_x $y
+        $land setLocation $far_x $y
+        $launch setPlacementStatus PLACED
+        $land setPlacementStatus PLACED
+        lappend ::crossing_spans crossing_$inserted
+        incr index
+        incr inserted
+      }
+      puts [format "crossings: %d nets in the band %.1f to %.1f um of the column at %.1f um" $count [um $y0] [um $y1] [um $x0]]
+    }
+  }
+  puts "crossings: $inserted nets buffered at both ends"
+}

@@ -49,3 +49,12 @@ set top_routing_layer M6
 # scan
 set scan_chains 8
 set scan_chain_limit 1000
+
+# clock tree and timing repair
+set repair_corners {SS FF}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set setup_margin 5
+# hold inside the lane reads 4 to 6 ps worse in flat timing than alone, and the SRAMs want 50 ps of hold
+set hold_margin 8
+set route_adjustment 0.25

@@ -55,10 +55,11 @@ if {$spine_width < $spine_min} {
   puts "floorplan: spine of $spine_width um widened to $spine_min um to hold its memories"
   set spine_width $spine_min
 }
-set west_lane_x [snap_up $west_strip $site_width]
-set spine_x0 [expr {$west_lane_x + $lane_width}]
-set east_lane_x [snap_up [expr {$spine_x0 + $spine_width}] $site_width]
-set spine_x1 $east_lane_x
+set west_strip_x1 [snap_up $west_strip $site_width]
+set west_lane_x [snap_up [expr {$west_strip_x1 + $west_corridor}] $site_width]
+set spine_x0 [snap_up [expr {$west_lane_x + $lane_width + $spine_corridor}] $site_width]
+set spine_x1 [snap_up [expr {$spine_x0 + $spine_width}] $site_width]
+set east_lane_x [snap_up [expr {$spine_x1 + $spine_corridor}] $site_width]
 set east_strip_x0 [expr {$east_lane_x + $lane_width}]
 set die_width [snap_up [expr {$east_strip_x0 + $east_strip}] $site_width]
 
@@ -131,6 +132,9 @@ foreach x0 [list $west_lane_x $east_lane_x] {
   lappend keep_outs [list $x0 $south_lane_top $x1 $north_lane_y]
   lappend keep_outs [list $x0 $north_lane_top $x1 $die_height]
 }
+lappend keep_outs [list $west_strip_x1 0 $west_lane_x $die_height]
+lappend keep_outs [list [expr {$west_lane_x + $lane_width}] 0 $spine_x0 $die_height]
+lappend keep_outs [list $spine_x1 0 $east_lane_x $die_height]
 foreach box $keep_outs {
   create_blockage -region $box
 }
@@ -148,7 +152,7 @@ foreach inst [concat $descriptor $staging] {
 
 # The port strips hold the ingress and the egress beside their pins, and the spine holds the rest. Every cell
 # has a fence, since the global placer otherwise pulls cells into the row-less channels and diverges.
-add_region west_strip [list [list 0 0 $west_lane_x $die_height]] {u_ingress_a u_ingress_b}
+add_region west_strip [list [list 0 0 $west_strip_x1 $die_height]] {u_ingress_a u_ingress_b}
 set result_low [expr {$die_height / 2 - $result_band / 2}]
 add_region east_strip [list [list $east_strip_x0 [expr {$result_low - $egress_reach}] $die_width \
   [expr {$result_low + $result_band + $egress_reach}]]] {u_egress}
@@ -178,7 +182,7 @@ cut_rows -halo_width_x 0 -halo_width_y 0
 cut_rows_in $keep_outs
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 0 -halo_width_y 0
 
-set placement_total [expr {($west_lane_x + $spine_width + $die_width - $east_strip_x0) * $die_height}]
+set placement_total [expr {($west_strip_x1 + $spine_x1 - $spine_x0 + $die_width - $east_strip_x0) * $die_height}]
 set channel [expr {$north_lane_y - $south_lane_top}]
 set summary [report_file floorplan.txt]
 set channel_out [open $summary w]
@@ -186,7 +190,9 @@ foreach {label value} [list \
     die_um "[format %.3f $die_width] x [format %.3f $die_height]" \
     aspect [format %.3f [expr {$die_width / $die_height}]] \
     lane_um "[format %.3f $lane_width] x [format %.3f $lane_height]" \
-    west_strip_um [format %.3f $west_lane_x] \
+    west_strip_um [format %.3f $west_strip_x1] \
+    west_corridor_um [format %.3f [expr {$west_lane_x - $west_strip_x1}]] \
+    spine_corridor_um [format %.3f [expr {$spine_x0 - $west_lane_x - $lane_width}]] \
     spine_um "[format %.3f $spine_x0] to [format %.3f $spine_x1] ([format %.3f $spine_width])" \
     east_strip_um [format %.3f [expr {$die_width - $east_strip_x0}]] \
     south_margin_um [format %.3f $south_lane_y] \

@@ -22,6 +22,7 @@ if {$step eq "global"} {
     lappend keep_outs [rect_um [$blockage getBBox]]
     odb::dbBlockage_destroy $blockage
   }
+
   # With nine tenths of the core fixed, the default step overshoots and diverges, and the timing-driven and
   # routability modes diverged too; timing is repaired after global placement.
   global_placement -density $place_density -max_phi_coef $max_phi_coef -skip_io
@@ -29,7 +30,7 @@ if {$step eq "global"} {
     create_blockage -region $box
   }
 
-  # chains follow the placed flops, in bands of one row of lanes' height
+  # chains follow the placed flops in bands of 20 um
   set band [dbu 20.0]
   stitch_chains core_clk $core_chains $band
   stitch_chains hclk $hclk_chains $band
@@ -50,10 +51,27 @@ if {$step eq "global"} {
 
   # every port that switches gets its own buffer at the pin
   buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+  # crossings of the lane columns, each led to its band by a buffer on the driver's side
+  set columns {}
+  set bands {}
+  foreach name {u_lane0 u_lane2} {
+    set box [[[block] findInst $name] getBBox]
+    lappend columns [list [$box xMin] [$box xMax]]
+  }
+  set south [[[block] findInst u_lane1] getBBox]
+  set north [[[block] findInst u_lane0] getBBox]
+  set core [[block] getCoreArea]
+  set bands [list [list [$core yMin] [$south yMin]] [list [$south yMax] [$north yMin]] [list [$north yMax] [$core yMax]]]
+  buffer_crossings $columns $bands $crossing_tracks $crossing_buffer $landing_buffer
+  set_dont_touch [get_nets $::crossing_spans]
+
   # A crossing runs flop to flop over a lane column, where no repeater can stand, so long wires are left to
   # driver sizing rather than repeaters that the legalizer would pile into the port strips.
   estimate_parasitics -placement
   repair_design -max_wire_length $max_wire_length
+
+  # legalize what repair left over the lanes, then repair setup
   set columns {}
   foreach name {u_lane0 u_lane2} {
     set box [[[block] findInst $name] getBBox]

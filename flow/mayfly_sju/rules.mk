@@ -6,7 +6,7 @@ SJU_THREADS ?= $(THREADS)
 
 sju_rtl := $(shell tclsh flow/lib/design_files.tcl $(SJU_DESIGN))
 sju_lane := $(LANE_VIEWS)/mayfly_lane.lef $(LANE_VIEWS)/mayfly_lane_SS.lib
-sju_lib := $(filter-out flow/lib/top_%,$(wildcard flow/lib/*.tcl)) $(wildcard flow/lib/top_*.tcl)
+sju_lib := $(filter-out flow/lib/cts.tcl flow/lib/route.tcl,$(wildcard flow/lib/*.tcl))
 sju_flow := $(sju_lib) flow/mayfly_sju/setup.tcl constraints/mayfly_sju.sdc $(sju_lane)
 sju_env := DESIGN_JSON=$(SJU_DESIGN) BUILD_DIR=$(SJU_BUILD) LANE_DIR=$(LANE_VIEWS) THREADS=$(SJU_THREADS)
 
@@ -60,6 +60,44 @@ $(SJU_BUILD)/detail.hash: FORCE | $(SJU_BUILD)/4_global.odb
 $(SJU_BUILD)/5_detail.odb: $(SJU_BUILD)/detail.hash
 	$(call sju_run,5_detail_place,PLACE_STEP=detail $(OPENROAD) -no_init -no_splash -exit flow/mayfly_sju/place.tcl)
 
+# clock tree, routing and the final database, each a stage of its own
+sju_flow_routed := $(sju_flow) flow/lib/cts.tcl flow/lib/route.tcl $(LANE_VIEWS)/mayfly_lane_clock_SS.txt $(LANE_VIEWS)/mayfly_lane_FF.lib
+sju_gds := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(LANE_VIEWS)/final/mayfly_lane.gds
+sju_lefs := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_128x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) $(LANE_VIEWS)/mayfly_lane.lef
+
+.PHONY: sju-cts sju-route sju-final
+sju-cts: $(SJU_BUILD)/6_cts.odb
+sju-route: $(SJU_BUILD)/7_2_detail_route.odb
+sju-final: $(SJU_BUILD)/final/mayfly_sju.gds
+
+$(SJU_BUILD)/cts.hash: FORCE | $(SJU_BUILD)/5_detail.odb
+	$(call stamp,$(SJU_BUILD)/5_detail.odb flow/mayfly_sju/cts.tcl $(sju_flow_routed),$(SJU_THREADS))
+
+$(SJU_BUILD)/6_cts.odb: $(SJU_BUILD)/cts.hash
+	$(call sju_run,6_cts,$(OPENROAD) -no_init -no_splash -exit flow/mayfly_sju/cts.tcl)
+
+$(SJU_BUILD)/grt.hash: FORCE | $(SJU_BUILD)/6_cts.odb
+	$(call stamp,$(SJU_BUILD)/6_cts.odb flow/mayfly_sju/route.tcl $(sju_flow_routed),$(SJU_THREADS))
+
+$(SJU_BUILD)/7_1_global_route.odb: $(SJU_BUILD)/grt.hash
+	$(call sju_run,7_1_global_route,STEP=global $(OPENROAD) -no_init -no_splash -exit flow/mayfly_sju/route.tcl)
+
+$(SJU_BUILD)/drt.hash: FORCE | $(SJU_BUILD)/7_1_global_route.odb
+	$(call stamp,$(SJU_BUILD)/7_1_global_route.odb flow/mayfly_sju/route.tcl $(sju_flow_routed),$(SJU_THREADS))
+
+$(SJU_BUILD)/7_2_detail_route.odb: $(SJU_BUILD)/drt.hash
+	$(call sju_run,7_2_detail_route,STEP=detail $(OPENROAD) -no_init -no_splash -exit flow/mayfly_sju/route.tcl)
+
+$(SJU_BUILD)/final.hash: FORCE | $(SJU_BUILD)/7_2_detail_route.odb
+	$(call stamp,$(SJU_BUILD)/7_2_detail_route.odb flow/mayfly_sju/route.tcl scripts/stream_gds.sh $(sju_flow_routed) $(LANE_VIEWS)/final/mayfly_lane.gds,$(SJU_THREADS))
+
+$(SJU_BUILD)/final/mayfly_sju.odb: $(SJU_BUILD)/final.hash
+	$(call sju_run,8_final,STEP=final $(OPENROAD) -no_init -no_splash -exit flow/mayfly_sju/route.tcl)
+
+$(SJU_BUILD)/final/mayfly_sju.gds: $(SJU_BUILD)/final/mayfly_sju.odb
+	$(call sju_run,8_gds,scripts/stream_gds.sh mayfly_sju $(SJU_BUILD)/final/mayfly_sju.def $@ "$(sju_lefs)" "$(sju_gds)")
+
 # IR sources under the bump pads, generated from the grid and committed
 sju-power-sources: $(SJU_BUILD)/3_pdn.odb
 	$(call sju_run,power_sources,ODB=$(SJU_BUILD)/3_pdn.odb OUT=flow/mayfly_sju/power_sources.toml $(OPENROAD) -no_init -no_splash -exit flow/mayfly_sju/power_sources.tcl)
@@ -82,7 +120,7 @@ sju-image: $(SJU_BUILD)/5_detail.odb
 
 ci-sju: sju-global-place
 	$(call sju_run,check_channels_global,ODB=$(SJU_BUILD)/4_global.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_channels.tcl)
-	$(call sju_run,check_top_floorplan_global,ODB=$(SJU_BUILD)/4_global.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_top_floorplan.tcl)
+	$(call sju_run,check_top_floorplan_global,ODB=$(SJU_BUILD)/4_global.odb UNLEGALIZED=1 $(OPENROAD) -no_init -no_splash -exit scripts/check_top_floorplan.tcl)
 
 clean-sju:
 	rm -rf $(SJU_BUILD)

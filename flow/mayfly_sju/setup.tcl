@@ -27,10 +27,15 @@ set synth_corner SS
 set core_utilization 0.52
 set west_strip 8.0
 set east_strip 6.0
-set north_margin 7.0
-set south_margin 7.0
+set north_margin 10.0
+set south_margin 10.0
 set lane_channel 12.0
-set lane_halo 0.5
+
+# Routing-only corridors along the lanes' pin edges in the spine and between the west strip and its lanes. The
+# spine's vertical wiring to the lanes' pins and the west crossings' climb to the margins and the channel need
+# about half as much width again as the cells do, and the corridors keep that width free of cells.
+set spine_corridor 8.0
+set west_corridor 6.0
 set macro_halo 1.0
 set macro_access 3.0
 
@@ -55,6 +60,12 @@ set bump_pad 16.0
 set place_density 0.70
 set max_phi_coef 1.02
 set max_wire_length 300
+
+# Crossings per micron of band height, about half of the 64 horizontal tracks a micron on M2, M4 and M6, and
+# the buffers at either end of their span.
+set crossing_tracks 30
+set crossing_buffer BUFx12f_ASAP7_75t_R
+set landing_buffer BUFx4_ASAP7_75t_R
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_routing_layer M7
@@ -63,3 +74,11 @@ set top_routing_layer M7
 set scan_chain_limit 1000
 set core_chains {32 33 34 35 36 37 38}
 set hclk_chains {39}
+
+# clock tree and timing repair
+set repair_corners {SS FF}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set setup_margin 5
+set hold_margin 5
+set route_adjustment 0.25

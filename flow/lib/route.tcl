@@ -1,0 +1,58 @@
+# Routing and finishing steps shared by the lane and the top.
+
+# Global route with the tree's clocks propagated, then setup and hold repair on its parasitics and an incremental
+# reroute of what repair changed. Overflow stops the stage: detailed routing starts only without it.
+proc global_route_stage {stage adjustment} {
+  set_global_routing_layer_adjustment $::signal_layers $adjustment
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  global_route -congestion_iterations 30 -congestion_report_file [report_file $stage.congestion.rpt] -verbose
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  report_stage_timing $stage.before_repair
+
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $::hold_margin -allow_setup_violations
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [report_file $stage.incremental_congestion.rpt]
+
+  repair_antennas -iterations 5
+  check_placement -verbose -report_file_name [report_file $stage.placement.rpt]
+  global_connect
+  estimate_parasitics -global_routing
+  report_stage_timing $stage
+}
+
+proc detail_route_stage {stage} {
+  set_propagated_clock [all_clocks]
+  detailed_route -output_drc [report_file $stage.drc.rpt] \
+    -droute_end_iter 64 -verbose 1
+  check_antennas -report_file [report_file $stage.antenna.rpt]
+  if {![design_is_routed]} {
+    error "nets are left unrouted after detailed routing"
+  }
+}
+
+# fill and decap cells, then the final database, netlist, DEF and parasitics
+proc final_stage {name} {
+  set fill {}
+  foreach vt $::vt_flavors {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fill
+  global_connect
+  check_placement -verbose -report_file_name [report_file final.placement.rpt]
+  set dir $::build_dir/final
+  file mkdir $dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $dir/$name.spef
+  read_spef $dir/$name.spef
+  report_stage_timing final
+  write_db $dir/$name.odb
+  write_def $dir/$name.def
+  write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $dir/$name.v
+}

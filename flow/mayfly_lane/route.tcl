@@ -1,0 +1,30 @@
+source flow/lib/session.tcl
+source flow/lib/checks.tcl
+source flow/lib/timing.tcl
+source flow/lib/route.tcl
+source flow/mayfly_lane/setup.tcl
+set flow_scan_free 1
+set ::clock_tree_built 1
+
+set step $::env(STEP)
+set previous [dict get {global 5_1_cts detail 6_1_global_route final 6_2_detail_route} $step]
+open_stage $build_dir/$previous.odb $repair_corners $sdc_func
+set_dont_use $dont_use_cells
+set_propagated_clock [all_clocks]
+
+if {$step eq "global"} {
+  global_route_stage 6_1_global_route $route_adjustment
+  report_func_timing 6_1_global_route scan_en
+  save_stage 6_1_global_route
+}
+
+if {$step eq "detail"} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  detail_route_stage 6_2_detail_route
+  save_stage 6_2_detail_route
+}
+
+if {$step eq "final"} {
+  final_stage $design_name
+  report_func_timing final scan_en
+}

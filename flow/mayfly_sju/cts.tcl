@@ -1,0 +1,59 @@
+source flow/lib/session.tcl
+source flow/lib/checks.tcl
+source flow/lib/timing.tcl
+source flow/lib/cts.tcl
+source flow/lib/top_session.tcl
+source flow/mayfly_sju/setup.tcl
+set flow_scan_free 1
+
+open_top_stage $build_dir/5_detail.odb $repair_corners $sdc_func
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+
+speed_up_clock_gates ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL
+# memories and lanes come off the root net before the tree is built
+set memories {}
+set lanes {}
+foreach iterm [detach_macro_clocks $clock_port] {
+  if {[[[$iterm getInst] getMaster] getName] eq $lane_cell} {
+    lappend lanes $iterm
+  } else {
+    lappend memories $iterm
+  }
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+attach_macro_clocks $memories
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# the lanes' own tree latency, as their views give it
+set latency_file $lane_dir/mayfly_lane_clock_$synth_corner.txt
+set lane_latency [string trim [read [open $latency_file]]]
+puts "clock tree: lane latency $lane_latency ps from $latency_file"
+attach_block_clocks $lanes [[block] findNet $clock_port] $lane_latency $synth_corner
+repair_clock_nets
+detailed_placement
+
+# Port budgets count from the tree's mean arrival, so the constraints are read again on the built tree.
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage_timing 6_cts.before_repair
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name [report_file 6_cts.placement.rpt]
+global_connect
+check_supplies {VDD VSS}
+
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1 > [report_file 6_cts.skew.txt]
+report_stage_timing 6_cts
+set flow_scan_free 0
+read_constraints $sdc_func
+report_stage_timing 6_cts.func
+save_stage 6_cts
