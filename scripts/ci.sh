@@ -31,9 +31,9 @@ step() {
 }
 
 # function checks of both levels run beside the flow
-signoff run signoff/mayfly_lane.toml --only lock,design,bench,mutants -j 3 --out build/signoff/ci_lane_function > "$log_dir/lane_function.log" 2>&1 &
+signoff run signoff/mayfly_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_lane_function > "$log_dir/lane_function.log" 2>&1 &
 lane_function=$!
-signoff run signoff/mayfly_sju.toml --only lock,design,bench,mutants -j 3 --out build/signoff/ci_top_function > "$log_dir/top_function.log" 2>&1 &
+signoff run signoff/mayfly_sju.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_top_function > "$log_dir/top_function.log" 2>&1 &
 top_function=$!
 
 # lane through global placement, with its own floorplan, scan and library checks
@@ -46,6 +46,9 @@ step top_early signoff run signoff/mayfly_sju.toml --early build/mayfly_sju/1_sy
 
 # mask read to first result, the project's own test
 step latency env BUILD=build/ci/bench scripts/run_bench.sh --latency
+
+# no control output unknown after reset, four-state
+step four_state make four-state
 
 wait $lane_function
 record lane_function $?

@@ -1038,7 +1038,74 @@ module mayfly_sju_tb;
       list.push_back(job);
     end
     run_jobs(list, 20000, "mixed jobs", 1);
+
+    // four and five matches over one or two blocks of eight, in each lane alone and in both modes
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int union_mode = 0; union_mode < 2; union_mode++) begin
+        write_descriptor(8 + 2 * lane + union_mode, descriptor(1, union_mode, 4'(1 << lane), 16'hf100 + 16'(2 * lane + union_mode)));
+      end
+    end
+    list.delete();
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int union_mode = 0; union_mode < 2; union_mode++) begin
+        list.push_back(group_count_job(16'(8 + 2 * lane + union_mode), union_mode));
+      end
+    end
+    run_jobs(list, 60000, "group counts in each lane");
   endtask
+
+  // Whether a window needs a second beat depends on a count of its matches over blocks of eight
+  // coordinates, so each window holds four, five or eight matches split over one or two blocks.
+  function automatic mayfly_job group_count_job(bit [15:0] tag, bit union_mode);
+    int unsigned a_list[$];
+    int unsigned b_list[$];
+    int unsigned window;
+    int splits [7][2] = '{'{4, 0}, '{5, 0}, '{8, 0}, '{4, 1}, '{3, 2}, '{3, 1}, '{2, 2}};
+    window = 0;
+    for (int first = 0; first < 8; first++) begin
+      for (int second = 0; second < 8; second++) begin
+        foreach (splits[n]) begin
+          int unsigned offsets[$];
+          if ((first == second) != (splits[n][1] == 0)) continue;
+          if (first > second && splits[n][0] == splits[n][1]) continue;
+          offsets = block_offsets(first, splits[n][0]);
+          if (splits[n][1] > 0) offsets = {offsets, block_offsets(second, splits[n][1])};
+          offsets.sort();
+          foreach (offsets[k]) begin
+            int unsigned coordinate;
+            coordinate = (window << WINDOW_SHIFT) + offsets[k];
+            case (union_mode ? random_range(0, 2) : 2)
+              0: a_list.push_back(coordinate);
+              1: b_list.push_back(coordinate);
+              default: begin
+                a_list.push_back(coordinate);
+                b_list.push_back(coordinate);
+              end
+            endcase
+          end
+          window++;
+        end
+      end
+    end
+    return listed_job(tag, a_list, b_list);
+  endfunction
+
+  typedef int unsigned offset_list_t[$];
+
+  // distinct offsets in one block of eight
+  function automatic offset_list_t block_offsets(int block, int count);
+    int unsigned offsets[$];
+    bit taken [8];
+    int pick;
+    while (offsets.size() < count) begin
+      pick = random_range(0, 7);
+      if (!taken[pick]) begin
+        taken[pick] = 1;
+        offsets.push_back(8 * block + pick);
+      end
+    end
+    return offsets;
+  endfunction
 
   task automatic ahb_idle_write(bit select, bit [1:0] kind, bit [11:0] address, bit [31:0] value);
     hclk_cycles(1);
@@ -1399,7 +1466,65 @@ module mayfly_sju_tb;
       write_descriptor(20, 32'h22222222);
       reg_expect(DESCRIPTOR_ADDRESS + 80, 32'h22222222, "write after core_ready");
     end
+
+    // an access whose core side is already in reset while the hclk side still sees the core ready
+    core_reset_before_access(1);
+    core_reset_before_access(0);
+
+    scan_mode_reset();
     fresh_jobs("fresh jobs after the sweeps");
+  endtask
+
+  // The core reset is asserted on the core falling edge that makes core_ready fall between 2.5 and 5 ns
+  // before the address phase. The core is then in reset when the access starts, while the hclk side,
+  // two stages behind, still sees it ready at the transfer's first edge.
+  task automatic core_reset_before_access(bit write);
+    bit [31:0] old_value;
+    bit [31:0] value;
+    int response;
+    int index;
+    realtime edge_time;
+    index = 30 + write;
+    write_descriptor(index, random_word());
+    old_value = descriptors[index];
+    @(posedge hclk);
+    edge_time = $realtime;
+    do @(negedge core_clk); while ($realtime < edge_time + 1.0);
+    fork
+      core_reset_pulse();
+    join_none
+    hclk_cycles(2);
+    if (write) ahb_write(DESCRIPTOR_ADDRESS + 12'(4 * index), ~old_value, response, 3'b010, 1);
+    else ahb_read(DESCRIPTOR_ADDRESS + 12'(4 * index), value, response, 3'b010, 1);
+    if (response != ERROR) fail($sformatf("%s that starts with the core in reset ended %0d", write ? "write" : "read", response));
+    wait (core_rst_n === 1'b1);
+    wait_core_ready(20, "reset before an access");
+    reg_expect(DESCRIPTOR_ADDRESS + 12'(4 * index), old_value, "access refused by a core reset");
+  endtask
+
+  // scan_mode takes the core reset from the pin, so the core enters reset on the first edge, not the third
+  task automatic scan_mode_reset();
+    port_checks = 0;
+    scan_mode = 1;
+    @(posedge core_clk);
+    #(0.1);
+    if (s_a_tready !== 1'b1 || s_b_tready !== 1'b1) fail("operand ports not ready before a reset in scan mode");
+    core_rst_n = 0;
+    flush_traffic();
+    model.core_reset();
+    @(posedge core_clk);
+    #(0.1);
+    if (s_a_tready !== 1'b0 || s_b_tready !== 1'b0) fail("scan_mode did not take the core reset straight from the pin");
+    #(CORE_RESET_CYCLES * period_ns);
+    core_rst_n = 1;
+    stream_flush = 0;
+    checking = 1;
+
+    // back to the synchronizer only once it has released as well
+    repeat (4) @(posedge core_clk);
+    scan_mode = 0;
+    wait_core_ready(20, "core reset in scan mode");
+    port_checks = 1;
   endtask
 
   task automatic sweep_ahb_reset(bit write);
