@@ -154,3 +154,8 @@ sju-picture: $(SJU_BUILD)/5_detail.odb
 
 # simulations and checks of the project's own
 -include mk/*.mk
+
+# every level to GDS, the sign-off command and the project's own checks; hours, outside CI
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

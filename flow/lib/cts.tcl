@@ -22,11 +22,39 @@ proc detach_macro_clocks {clock_net_name} {
   return $detached
 }
 
-# leaf nets of the tree: outputs of the tree's buffers that drive registers
-proc clock_leaves {} {
+# A tree buffer is ungated when the path back to the clock port passes buffers and inverters alone.
+proc ungated {inst root_net_name} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[$net getName] eq $root_net_name || [llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
+# leaf nets of the ungated tree: outputs of the tree's buffers that drive registers
+proc clock_leaves {root_net_name} {
   set leaves {}
   foreach inst [[block] getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
+    if {![string match clkbuf_* [$inst getName]] || ![ungated $inst $root_net_name]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -36,7 +64,8 @@ proc clock_leaves {} {
       set net [$iterm getNet]
       set drives_register 0
       foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [[$load getMTerm] getSigType] eq "CLOCK" && ![[[$load getInst] getMaster] isBlock]} {
+        if {[$load isInputSignal] && [[$load getMTerm] getSigType] eq "CLOCK" && ![[[$load getInst] getMaster] isBlock]
+            && ![string match ICG* [[[$load getInst] getMaster] getName]]} {
           set drives_register 1
           break
         }
@@ -50,8 +79,8 @@ proc clock_leaves {} {
   return $leaves
 }
 
-proc attach_macro_clocks {detached} {
-  set leaves [clock_leaves]
+proc attach_macro_clocks {detached root_net_name} {
+  set leaves [clock_leaves $root_net_name]
   if {![llength $leaves]} {
     error "clock tree: no leaf buffer to hang the macros' clock pins on"
   }
@@ -77,7 +106,7 @@ proc build_clock_tree {clock_net_name root_buffer buffers} {
   set_wire_rc -clock -layer M5
   set detached [detach_macro_clocks $clock_net_name]
   clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
-  attach_macro_clocks $detached
+  attach_macro_clocks $detached $clock_net_name
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   repair_clock_nets
@@ -95,37 +124,80 @@ proc clock_arrival_at {pin corner} {
   error "no clock arrives at [get_full_name $pin]"
 }
 
-# A hardened block's registers see its own tree's latency behind its clock pin, so the pin hangs on the net of
-# the top's tree whose arrival comes nearest to the top registers' mean less that latency.
-proc attach_block_clocks {detached root_net latency corner} {
-  set target [expr {[mean_clock_arrival [$root_net getName] $corner] - $latency}]
-  set candidates [list $root_net [get_ports [$root_net getName]] 0 0]
-  foreach inst [[block] getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [$iterm getAvgXY] ok x y
-        lappend candidates [$iterm getNet] [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $x $y
-      }
-    }
-  }
-  set arrivals {}
-  foreach {net pin x y} $candidates {
-    lappend arrivals [expr {[$net getName] eq [$root_net getName] ? 0.0 : [clock_arrival_at $pin $corner]}]
-  }
+# A hardened block's registers see its own tree's latency behind its clock pin, so each block's pin is fed apart
+# from the registers' tree: a buffer at the clock port, delay buffers beside it, and a buffer at the block's pin.
+# Delay buffers are added until the pin's arrival comes within one of them of the top registers' mean less the
+# block's latency.
+proc feed_block_clocks {detached port latency corner buffer_cell delay_cell} {
+  set block_master [[ord::get_db] findMaster $buffer_cell]
+  set delay_master [[ord::get_db] findMaster $delay_cell]
+  set port_net [[[block] findBTerm $port] getNet]
+  set ox [[[lindex [[[block] findBTerm $port] getBPins] 0] getBBox] xMin]
+  set index 0
+  set feeds {}
   foreach iterm $detached {
     lassign [$iterm getAvgXY] ok px py
-    set best ""
-    foreach {net pin x y} $candidates arrival $arrivals {
-      set cost [expr {abs($arrival - $target) + 0.05 * [um [expr {abs($x - $px) + abs($y - $py)}]]}]
-      if {$best eq "" || $cost < $best_cost} {
-        lassign [list $net $cost $arrival] best best_cost best_arrival
-      }
+    set near [odb::dbInst_create [block] $block_master clkbuf_block_near_$index]
+    set far [odb::dbInst_create [block] $block_master clkbuf_block_far_$index]
+    set span [odb::dbNet_create [block] clknet_block_span_$index]
+    set output [odb::dbNet_create [block] clknet_block_$index]
+    foreach net [list $span $output] {
+      $net setSigType CLOCK
     }
-    $iterm connect $best
-    puts [format "clock tree: %s on %s, arrival %.1f ps for a target of %.1f ps" [[$iterm getInst] getName] [$best getName] $best_arrival $target]
+    [$near findITerm A] connect $port_net
+    [$near findITerm Y] connect $span
+    [$far findITerm A] connect $span
+    [$far findITerm Y] connect $output
+    $iterm connect $output
+    $near setLocation $ox [dbu 1.0]
+    $far setLocation $px $py
+    foreach inst [list $near $far] {
+      $inst setPlacementStatus PLACED
+    }
+    lappend feeds [list $iterm $near $index]
+    incr index
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set target [expr {[mean_clock_arrival core_clk $corner] - $latency}]
+
+  foreach feed $feeds {
+    lassign $feed iterm near index
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set added 0
+    while {1} {
+      set arrival [clock_arrival_at $pin $corner]
+      if {$arrival >= $target - 15.0 || $added >= 12} {
+        break
+      }
+      set input [[$near findITerm A] getNet]
+      set delay [odb::dbInst_create [block] $delay_master clkbuf_block_delay_${index}_$added]
+      set net [odb::dbNet_create [block] clknet_block_delay_${index}_$added]
+      $net setSigType CLOCK
+      [$near findITerm A] disconnect
+      [$near findITerm A] connect $net
+      [$delay findITerm A] connect $input
+      [$delay findITerm Y] connect $net
+      lassign [$near getLocation] x y
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      detailed_placement
+      estimate_parasitics -placement
+      incr added
+    }
+    puts [format "clock tree: %s fed through %d delay buffers, arrival %.1f ps for a target of %.1f ps" \
+      [[$iterm getInst] getName] $added $arrival $target]
+  }
+}
+
+# arrival at each block's clock pin against the registers' mean, after the tree is finished
+proc report_block_clocks {detached latency corner} {
+  set mean [mean_clock_arrival core_clk $corner]
+  foreach iterm $detached {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set arrival [clock_arrival_at $pin $corner]
+    puts [format "clock tree: %s clock pin %.1f ps, its registers about %.1f ps, the top's registers %.1f ps" \
+      [[$iterm getInst] getName] $arrival [expr {$arrival + $latency}] $mean]
   }
 }
 

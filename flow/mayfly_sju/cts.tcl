@@ -23,7 +23,7 @@ foreach iterm [detach_macro_clocks $clock_port] {
   }
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
-attach_macro_clocks $memories
+attach_macro_clocks $memories $clock_port
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -31,9 +31,8 @@ estimate_parasitics -placement
 set latency_file $lane_dir/mayfly_lane_clock_$synth_corner.txt
 set lane_latency [string trim [read [open $latency_file]]]
 puts "clock tree: lane latency $lane_latency ps from $latency_file"
-attach_block_clocks $lanes [[block] findNet $clock_port] $lane_latency $synth_corner
-repair_clock_nets
-detailed_placement
+feed_block_clocks $lanes $clock_port $lane_latency $synth_corner $clock_root_buffer $clock_delay_buffer
+report_block_clocks $lanes $lane_latency $synth_corner
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again on the built tree.
 set ::clock_tree_built 1
@@ -51,6 +50,7 @@ global_connect
 check_supplies {VDD VSS}
 
 estimate_parasitics -placement
+report_block_clocks $lanes $lane_latency $synth_corner
 report_clock_skew -setup -digits 1 > [report_file 6_cts.skew.txt]
 report_stage_timing 6_cts
 set flow_scan_free 0

@@ -82,8 +82,9 @@ foreach {name x y orientation} [list \
   $inst setPlacementStatus FIRM
 }
 
-# The spine's memories fill its south half in three rows: the descriptor table beside one staging memory at the
-# bottom, then the other four back to back in two columns. Every memory's pins face outward, toward the logic
+# The spine's memories fill its south half in three rows from the die's edge: the descriptor table beside one
+# staging memory at the bottom, then the other four back to back in two columns. The rows stand apart so that
+# M2 and M4 can cross the spine between them. Every memory's pins face outward, toward the logic
 # between it and the lanes.
 set spine_center [expr {($spine_x0 + $spine_x1) / 2}]
 set staging_master [[ord::get_db] findMaster $staging_macro]
@@ -101,14 +102,14 @@ set side_room [expr {($spine_x1 - $spine_x0 - $bottom_width) / 2 - $macro_halo}]
 if {$side_room < $macro_access} {
   puts "floorplan: WARNING only [format %.1f $side_room] um between the spine's memories and the lanes"
 }
-set row_y [snap_up [expr {$south_margin + 2 * $macro_halo}] $pin_grid]
+set row_y [snap_up [expr {$row_height + 2 * $macro_halo}] $pin_grid]
 set bottom_x [snap_down [expr {$spine_center - $bottom_width / 2}] $site_width]
 set placements [list [lindex $descriptor 0] $bottom_x $row_y R0 \
   [lindex $staging 4] [snap_up [expr {$bottom_x + $descriptor_width + 2 * $macro_halo}] $site_width] $row_y MY]
 set west_column_x [snap_down [expr {$spine_center - $macro_halo - $staging_width}] $site_width]
 set east_column_x [snap_up [expr {$spine_center + $macro_halo}] $site_width]
 foreach row {1 2} {
-  set row_y [snap_up [expr {$row_y + $staging_height + 2 * $macro_halo}] $pin_grid]
+  set row_y [snap_up [expr {$row_y + $staging_height + 2 * $macro_halo + $macro_row_gap}] $pin_grid]
   lappend placements [lindex $staging [expr {2 * $row - 2}]] $west_column_x $row_y R0
   lappend placements [lindex $staging [expr {2 * $row - 1}]] $east_column_x $row_y MY
 }

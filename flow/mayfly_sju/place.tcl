@@ -83,6 +83,8 @@ if {$step eq "global"} {
   repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone" -max_passes 10
   detailed_placement
   check_placement -verbose
+  global_connect
+  check_supplies {VDD VSS}
 
   estimate_parasitics -placement
   report_stage_timing detail_place

@@ -27,17 +27,18 @@ set synth_corner SS
 set core_utilization 0.52
 set west_strip 8.0
 set east_strip 6.0
-set north_margin 10.0
-set south_margin 10.0
+set north_margin 12.0
+set south_margin 12.0
 set lane_channel 12.0
 
 # Routing-only corridors along the lanes' pin edges in the spine and between the west strip and its lanes. The
 # spine's vertical wiring to the lanes' pins and the west crossings' climb to the margins and the channel need
 # about half as much width again as the cells do, and the corridors keep that width free of cells.
-set spine_corridor 8.0
-set west_corridor 6.0
+set spine_corridor 9.0
+set west_corridor 8.0
 set macro_halo 1.0
 set macro_access 3.0
+set macro_row_gap 6.0
 
 # pins
 set side_pin_layers {M4 M6}
@@ -79,6 +80,7 @@ set hclk_chains {39}
 set repair_corners {SS FF}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_delay_buffer BUFx4_ASAP7_75t_L
 set setup_margin 5
 set hold_margin 5
 set route_adjustment 0.25
