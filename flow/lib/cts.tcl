@@ -211,3 +211,37 @@ proc speed_up_clock_gates {from to} {
   }
   puts "clock gates: $swapped swapped from $from to $to"
 }
+
+# The tree builder balances a gated or buffered branch by its own insertion delay, but left the registers of the
+# long, thin port strips 150 ps behind the spine's. Each strip's sinks therefore hang on a buffer of their own
+# before the tree is built, so that they form one branch that the builder balances as a whole.
+proc group_clock_sinks {clock_net_name name box buffer_cell} {
+  lassign $box x0 y0 x1 y1
+  set root [[block] findNet $clock_net_name]
+  set net [odb::dbNet_create [block] clknet_group_$name]
+  $net setSigType CLOCK
+  set moved 0
+  set sum_y 0
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $net
+    incr moved
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $buffer_cell] clkbuf_group_$name]
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {$moved ? $sum_y / $moved : ($y0 + $y1) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "clock tree: $moved sinks of the $name strip grouped behind clkbuf_group_$name"
+}

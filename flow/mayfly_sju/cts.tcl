@@ -22,9 +22,16 @@ foreach iterm [detach_macro_clocks $clock_port] {
     lappend memories $iterm
   }
 }
+
+# each port strip is a branch of its own
+set west [[[block] findInst u_lane0] getBBox]
+set east [[[block] findInst u_lane2] getBBox]
+set die [[block] getDieArea]
+group_clock_sinks $clock_port west [list 0 0 [expr {[$west xMin] - 1}] [$die yMax]] $clock_root_buffer
+group_clock_sinks $clock_port east [list [expr {[$east xMax] + 1}] 0 [$die xMax] [$die yMax]] $clock_root_buffer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
-attach_macro_clocks $memories $clock_port
 set_propagated_clock [all_clocks]
+attach_macro_clocks $memories $clock_port
 estimate_parasitics -placement
 
 # the lanes' own tree latency, as their views give it
