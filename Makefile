@@ -9,7 +9,7 @@ LANE_LOGS := $(LANE_BUILD)/logs
 LANE_CORNERS := SS TT FF
 
 lane_rtl := $(shell tclsh flow/lib/design_files.tcl $(LANE_DESIGN))
-lane_flow := $(filter-out flow/lib/top_% flow/lib/cts.tcl flow/lib/route.tcl,$(wildcard flow/lib/*.tcl)) flow/mayfly_lane/setup.tcl constraints/mayfly_lane.sdc
+lane_flow := $(filter-out flow/lib/top_% flow/lib/cts.tcl flow/lib/route.tcl flow/lib/final.tcl,$(wildcard flow/lib/*.tcl)) flow/mayfly_lane/setup.tcl constraints/mayfly_lane.sdc
 lane_flow_routed := $(lane_flow) flow/lib/cts.tcl flow/lib/route.tcl
 lane_env := DESIGN_JSON=$(LANE_DESIGN) BUILD_DIR=$(LANE_BUILD) THREADS=$(THREADS)
 
@@ -110,7 +110,7 @@ $(LANE_BUILD)/6_2_detail_route.odb: $(LANE_BUILD)/drt.hash
 	$(call run,6_2_detail_route,STEP=detail $(OPENROAD) -no_init -no_splash -exit flow/mayfly_lane/route.tcl)
 
 $(LANE_BUILD)/final.hash: FORCE | $(LANE_BUILD)/6_2_detail_route.odb
-	$(call stamp,$(LANE_BUILD)/6_2_detail_route.odb flow/mayfly_lane/route.tcl scripts/stream_gds.sh $(lane_flow_routed),$(THREADS))
+	$(call stamp,$(LANE_BUILD)/6_2_detail_route.odb flow/mayfly_lane/route.tcl flow/lib/final.tcl scripts/stream_gds.sh $(lane_flow_routed),$(THREADS))
 
 $(LANE_BUILD)/final/mayfly_lane.odb: $(LANE_BUILD)/final.hash
 	$(call run,7_final,STEP=final $(OPENROAD) -no_init -no_splash -exit flow/mayfly_lane/route.tcl)

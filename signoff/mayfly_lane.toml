@@ -31,6 +31,12 @@ input_pct = [0, 60]
 name = ["out_valid", "out_data*", "out_keep*", "out_end"]
 load_ff = 10
 
+# upper coordinate bits of the second to fourth element of each operand beat
+[[allow]]
+what = "unread_input"
+names = ["in_a_data[56]", "in_a_data[57]", "in_a_data[58]", "in_a_data[59]", "in_a_data[60]", "in_a_data[61]", "in_a_data[62]", "in_a_data[63]", "in_a_data[104]", "in_a_data[105]", "in_a_data[106]", "in_a_data[107]", "in_a_data[108]", "in_a_data[109]", "in_a_data[110]", "in_a_data[111]", "in_a_data[152]", "in_a_data[153]", "in_a_data[154]", "in_a_data[155]", "in_a_data[156]", "in_a_data[157]", "in_a_data[158]", "in_a_data[159]", "in_b_data[56]", "in_b_data[57]", "in_b_data[58]", "in_b_data[59]", "in_b_data[60]", "in_b_data[61]", "in_b_data[62]", "in_b_data[63]", "in_b_data[104]", "in_b_data[105]", "in_b_data[106]", "in_b_data[107]", "in_b_data[108]", "in_b_data[109]", "in_b_data[110]", "in_b_data[111]", "in_b_data[152]", "in_b_data[153]", "in_b_data[154]", "in_b_data[155]", "in_b_data[156]", "in_b_data[157]", "in_b_data[158]", "in_b_data[159]"]
+reason = "a lane joins within one segment of 256 coordinates, so of each beat it reads the segment's upper coordinate bits from the first element only"
+
 [files]
 synth = "build/mayfly_lane/1_synth.v"
 odb = "build/mayfly_lane/final/mayfly_lane.odb"

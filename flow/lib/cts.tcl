@@ -128,41 +128,49 @@ proc clock_arrival_at {pin corner} {
 # from the registers' tree: a buffer at the clock port, delay buffers beside it, and a buffer at the block's pin.
 # Delay buffers are added until the pin's arrival comes within one of them of the top registers' mean less the
 # block's latency.
-proc feed_block_clocks {detached port latency corner buffer_cell delay_cell} {
+proc feed_block_clocks {items port corner buffer_cell delay_cell} {
   set block_master [[ord::get_db] findMaster $buffer_cell]
   set delay_master [[ord::get_db] findMaster $delay_cell]
   set port_net [[[block] findBTerm $port] getNet]
   set ox [[[lindex [[[block] findBTerm $port] getBPins] 0] getBBox] xMin]
-  set index 0
+  set index [llength [lsearch -all -glob [lmap inst [[block] getInsts] {$inst getName}] clkbuf_block_near_*]]
   set feeds {}
-  foreach iterm $detached {
+  foreach {iterm latency} $items {
     lassign [$iterm getAvgXY] ok px py
     set near [odb::dbInst_create [block] $block_master clkbuf_block_near_$index]
     set far [odb::dbInst_create [block] $block_master clkbuf_block_far_$index]
     set span [odb::dbNet_create [block] clknet_block_span_$index]
     set output [odb::dbNet_create [block] clknet_block_$index]
-    foreach net [list $span $output] {
+    set turn [odb::dbInst_create [block] $block_master clkbuf_block_turn_$index]
+    set leg [odb::dbNet_create [block] clknet_block_leg_$index]
+    foreach net [list $span $leg $output] {
       $net setSigType CLOCK
     }
     [$near findITerm A] connect $port_net
     [$near findITerm Y] connect $span
-    [$far findITerm A] connect $span
+    [$turn findITerm A] connect $span
+    [$turn findITerm Y] connect $leg
+    [$far findITerm A] connect $leg
     [$far findITerm Y] connect $output
     $iterm connect $output
+
+    # up the spine from the port, then across to the sink
     $near setLocation $ox [dbu 1.0]
+    $turn setLocation $ox $py
     $far setLocation $px $py
-    foreach inst [list $near $far] {
+    foreach inst [list $near $turn $far] {
       $inst setPlacementStatus PLACED
     }
-    lappend feeds [list $iterm $near $index]
+    lappend feeds [list $iterm $near $index $latency]
     incr index
   }
   detailed_placement
   estimate_parasitics -placement
-  set target [expr {[mean_clock_arrival core_clk $corner] - $latency}]
+  set mean [mean_clock_arrival core_clk $corner]
 
   foreach feed $feeds {
-    lassign $feed iterm near index
+    lassign $feed iterm near index latency
+    set target [expr {$mean - $latency}]
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set added 0
     while {1} {
@@ -185,8 +193,8 @@ proc feed_block_clocks {detached port latency corner buffer_cell delay_cell} {
       estimate_parasitics -placement
       incr added
     }
-    puts [format "clock tree: %s fed through %d delay buffers, arrival %.1f ps for a target of %.1f ps" \
-      [[$iterm getInst] getName] $added $arrival $target]
+    puts [format "clock tree: %s/%s fed through %d delay buffers, arrival %.1f ps for a target of %.1f ps" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $added $arrival $target]
   }
 }
 
@@ -218,6 +226,7 @@ proc speed_up_clock_gates {from to} {
 proc group_clock_sinks {clock_net_name name box buffer_cell} {
   lassign $box x0 y0 x1 y1
   set root [[block] findNet $clock_net_name]
+  set ::grouped_box($name) $box
   set net [odb::dbNet_create [block] clknet_group_$name]
   $net setSigType CLOCK
   set moved 0
@@ -244,4 +253,96 @@ proc group_clock_sinks {clock_net_name name box buffer_cell} {
   $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {$moved ? $sum_y / $moved : ($y0 + $y1) / 2}]
   $buffer setPlacementStatus PLACED
   puts "clock tree: $moved sinks of the $name strip grouped behind clkbuf_group_$name"
+}
+
+# A grouped branch comes off the tree and is fed like a block: its latency is that of its registers behind the
+# group buffer's input, and lead brings them that much ahead of the other registers. Tree buffers left without
+# a load are removed.
+proc ungroup_from_tree {name corner lead} {
+  set buffer [[block] findInst clkbuf_group_$name]
+  set input [$buffer findITerm A]
+  set arrival [clock_arrival_at [get_pins clkbuf_group_$name/A] $corner]
+  set mean [register_mean $corner [list $::grouped_box($name)] 1]
+  set latency [expr {$mean - $arrival + $lead}]
+  set net [$input getNet]
+  $input disconnect
+  while {[llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match clkbuf_* [$driver getName]]} {
+      break
+    }
+    set upstream [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+  puts [format "clock tree: group %s taken off the tree, its registers %.1f ps behind its buffer" $name [expr {$latency - $lead}]]
+  return [list $input $latency]
+}
+
+# mean clock arrival of the registers inside the boxes, or outside all of them
+proc register_mean {corner boxes inside} {
+  set sum 0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set within 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set within 1
+      }
+    }
+    if {$within != $inside} {
+      continue
+    }
+    set sum [expr {$sum + [clock_arrival_at $pin $corner]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# The strips' registers sit at the end of long feeds, so the rest of the tree is held back behind delay
+# buffers at its root until its registers come that lead after the strips'.
+proc delay_tree_root {root_net_name corner boxes lead delay_cell} {
+  set master [[ord::get_db] findMaster $delay_cell]
+  set port_net [[block] findNet $root_net_name]
+  set root ""
+  foreach iterm [$port_net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {![string match clkbuf_block_* $name]} {
+      set root [$iterm getInst]
+    }
+  }
+  if {$root eq ""} {
+    error "no tree below $root_net_name"
+  }
+  set added 0
+  while {$added < 16} {
+    estimate_parasitics -placement
+    set strips [register_mean $corner $boxes 1]
+    set spine [register_mean $corner $boxes 0]
+    if {$spine >= $strips + $lead - 10.0} {
+      break
+    }
+    set input [$root findITerm A]
+    set net [$input getNet]
+    set delay [odb::dbInst_create [block] $master clkbuf_root_delay_$added]
+    set delayed [odb::dbNet_create [block] clknet_root_delay_$added]
+    $delayed setSigType CLOCK
+    $input disconnect
+    $input connect $delayed
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $delayed
+    lassign [$root getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    incr added
+  }
+  detailed_placement
+  puts [format "clock tree: root held back by %d delay buffers, strips %.1f ps, the rest %.1f ps at %s" $added $strips $spine $corner]
 }

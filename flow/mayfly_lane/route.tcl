@@ -2,6 +2,7 @@ source flow/lib/session.tcl
 source flow/lib/checks.tcl
 source flow/lib/timing.tcl
 source flow/lib/route.tcl
+source flow/lib/final.tcl
 source flow/mayfly_lane/setup.tcl
 set flow_scan_free 1
 set ::clock_tree_built 1

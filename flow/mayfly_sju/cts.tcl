@@ -38,7 +38,21 @@ estimate_parasitics -placement
 set latency_file $lane_dir/mayfly_lane_clock_$synth_corner.txt
 set lane_latency [string trim [read [open $latency_file]]]
 puts "clock tree: lane latency $lane_latency ps from $latency_file"
-feed_block_clocks $lanes $clock_port $lane_latency $synth_corner $clock_root_buffer $clock_delay_buffer
+
+# the strips' branches off the tree and ahead of the spine, then the lanes, each from the port
+# The strips' branches come off the tree and are fed from the port as early as it allows; the rest of the tree
+# is then held back behind them, at the fast corner, where the ports' hold is judged.
+set groups {}
+foreach name {west east} {
+  lappend groups {*}[lindex [ungroup_from_tree $name FF 0] 0] 1e9
+}
+feed_block_clocks $groups $clock_port FF $clock_root_buffer $clock_delay_buffer
+delay_tree_root $clock_port FF [list $::grouped_box(west) $::grouped_box(east)] $strip_lead $clock_delay_buffer
+set items {}
+foreach iterm $lanes {
+  lappend items $iterm $lane_latency
+}
+feed_block_clocks $items $clock_port $synth_corner $clock_root_buffer $clock_delay_buffer
 report_block_clocks $lanes $lane_latency $synth_corner
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again on the built tree.

@@ -6,7 +6,7 @@ SJU_THREADS ?= $(THREADS)
 
 sju_rtl := $(shell tclsh flow/lib/design_files.tcl $(SJU_DESIGN))
 sju_lane := $(LANE_VIEWS)/mayfly_lane.lef $(LANE_VIEWS)/mayfly_lane_SS.lib
-sju_lib := $(filter-out flow/lib/cts.tcl flow/lib/route.tcl,$(wildcard flow/lib/*.tcl))
+sju_lib := $(filter-out flow/lib/cts.tcl flow/lib/route.tcl flow/lib/final.tcl,$(wildcard flow/lib/*.tcl))
 sju_flow := $(sju_lib) flow/mayfly_sju/setup.tcl constraints/mayfly_sju.sdc $(sju_lane)
 sju_env := DESIGN_JSON=$(SJU_DESIGN) BUILD_DIR=$(SJU_BUILD) LANE_DIR=$(LANE_VIEWS) THREADS=$(SJU_THREADS)
 
@@ -90,7 +90,7 @@ $(SJU_BUILD)/7_2_detail_route.odb: $(SJU_BUILD)/drt.hash
 	$(call sju_run,7_2_detail_route,STEP=detail $(OPENROAD) -no_init -no_splash -exit flow/mayfly_sju/route.tcl)
 
 $(SJU_BUILD)/final.hash: FORCE | $(SJU_BUILD)/7_2_detail_route.odb
-	$(call stamp,$(SJU_BUILD)/7_2_detail_route.odb flow/mayfly_sju/route.tcl scripts/stream_gds.sh $(sju_flow_routed) $(LANE_VIEWS)/final/mayfly_lane.gds,$(SJU_THREADS))
+	$(call stamp,$(SJU_BUILD)/7_2_detail_route.odb flow/mayfly_sju/route.tcl flow/lib/final.tcl scripts/stream_gds.sh $(sju_flow_routed) $(LANE_VIEWS)/final/mayfly_lane.gds,$(SJU_THREADS))
 
 $(SJU_BUILD)/final/mayfly_sju.odb: $(SJU_BUILD)/final.hash
 	$(call sju_run,8_final,STEP=final $(OPENROAD) -no_init -no_splash -exit flow/mayfly_sju/route.tcl)

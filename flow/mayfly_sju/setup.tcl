@@ -81,6 +81,10 @@ set repair_corners {SS FF}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
+
+# The port strips' registers are clocked this far ahead of the spine's, so that operand and result ports
+# with no minimum input delay hold without buffers.
+set strip_lead 30.0
 set setup_margin 5
 set hold_margin 5
 set route_adjustment 0.25
