@@ -125,77 +125,70 @@ proc clock_arrival_at {pin corner} {
 }
 
 # A hardened block's registers see its own tree's latency behind its clock pin, so each block's pin is fed apart
-# from the registers' tree: a buffer at the clock port, delay buffers beside it, and a buffer at the block's pin.
-# Delay buffers are added until the pin's arrival comes within one of them of the top registers' mean less the
-# block's latency.
-proc feed_block_clocks {items port corner buffer_cell delay_cell} {
-  set block_master [[ord::get_db] findMaster $buffer_cell]
-  set delay_master [[ord::get_db] findMaster $delay_cell]
+# from the registers' tree: a buffer at the clock port, one where the feed turns from the spine toward the
+# pin, and one at the pin. Delay buffers are added at the port later, in a session that reads the feeds' wires.
+proc feed_block_clocks {iterms port buffer_cell} {
+  set master [[ord::get_db] findMaster $buffer_cell]
   set port_net [[[block] findBTerm $port] getNet]
   set ox [[[lindex [[[block] findBTerm $port] getBPins] 0] getBBox] xMin]
   set index [llength [lsearch -all -glob [lmap inst [[block] getInsts] {$inst getName}] clkbuf_block_near_*]]
-  set feeds {}
-  foreach {iterm latency} $items {
+  foreach iterm $iterms {
     lassign [$iterm getAvgXY] ok px py
-    set near [odb::dbInst_create [block] $block_master clkbuf_block_near_$index]
-    set far [odb::dbInst_create [block] $block_master clkbuf_block_far_$index]
-    set span [odb::dbNet_create [block] clknet_block_span_$index]
-    set output [odb::dbNet_create [block] clknet_block_$index]
-    set turn [odb::dbInst_create [block] $block_master clkbuf_block_turn_$index]
-    set leg [odb::dbNet_create [block] clknet_block_leg_$index]
-    foreach net [list $span $leg $output] {
+    set previous $port_net
+    set stages [list near $ox [dbu 1.0] turn $ox $py far $px $py]
+    foreach {stage x y} $stages {
+      set buffer [odb::dbInst_create [block] $master clkbuf_block_${stage}_$index]
+      set net [odb::dbNet_create [block] clknet_block_${stage}_$index]
       $net setSigType CLOCK
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set previous $net
     }
-    [$near findITerm A] connect $port_net
-    [$near findITerm Y] connect $span
-    [$turn findITerm A] connect $span
-    [$turn findITerm Y] connect $leg
-    [$far findITerm A] connect $leg
-    [$far findITerm Y] connect $output
-    $iterm connect $output
-
-    # up the spine from the port, then across to the sink
-    $near setLocation $ox [dbu 1.0]
-    $turn setLocation $ox $py
-    $far setLocation $px $py
-    foreach inst [list $near $turn $far] {
-      $inst setPlacementStatus PLACED
-    }
-    lappend feeds [list $iterm $near $index $latency]
+    $iterm connect $previous
+    puts "clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] fed by clkbuf_block_*_$index"
     incr index
   }
   detailed_placement
+}
+
+# Delay buffers ahead of a feed's port buffer until the fed pin's arrival comes within one of the top
+# registers' mean less the latency behind the pin.
+proc tune_block_feeds {items corner delay_cell} {
+  set master [[ord::get_db] findMaster $delay_cell]
   estimate_parasitics -placement
   set mean [mean_clock_arrival core_clk $corner]
-
-  foreach feed $feeds {
-    lassign $feed iterm near index latency
+  foreach {pin_name latency} $items {
     set target [expr {$mean - $latency}]
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set iterm [[[block] findInst [lindex [split $pin_name /] 0]] findITerm [lindex [split $pin_name /] 1]]
+    set driver [[lindex [lmap i [[$iterm getNet] getITerms] {expr {[$i isOutputSignal] ? $i : [continue]}}] 0] getInst]
+    regexp {_(\d+)$} [$driver getName] -> index
+    set near [[block] findInst clkbuf_block_near_$index]
     set added 0
     while {1} {
-      set arrival [clock_arrival_at $pin $corner]
-      if {$arrival >= $target - 15.0 || $added >= 12} {
+      set arrival [clock_arrival_at [get_pins $pin_name] $corner]
+      if {$arrival >= $target - 15.0 || $added >= 16} {
         break
       }
-      set input [[$near findITerm A] getNet]
-      set delay [odb::dbInst_create [block] $delay_master clkbuf_block_delay_${index}_$added]
-      set net [odb::dbNet_create [block] clknet_block_delay_${index}_$added]
-      $net setSigType CLOCK
-      [$near findITerm A] disconnect
-      [$near findITerm A] connect $net
-      [$delay findITerm A] connect $input
-      [$delay findITerm Y] connect $net
+      set input [$near findITerm A]
+      set net [$input getNet]
+      set delay [odb::dbInst_create [block] $master clkbuf_block_delay_${index}_$added]
+      set delayed [odb::dbNet_create [block] clknet_block_delay_${index}_$added]
+      $delayed setSigType CLOCK
+      $input disconnect
+      $input connect $delayed
+      [$delay findITerm A] connect $net
+      [$delay findITerm Y] connect $delayed
       lassign [$near getLocation] x y
       $delay setLocation $x $y
       $delay setPlacementStatus PLACED
-      detailed_placement
       estimate_parasitics -placement
       incr added
     }
-    puts [format "clock tree: %s/%s fed through %d delay buffers, arrival %.1f ps for a target of %.1f ps" \
-      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $added $arrival $target]
+    puts [format "clock tree: %s fed through %d delay buffers, arrival %.1f ps for a target of %.1f ps" $pin_name $added $arrival $target]
   }
+  detailed_placement
 }
 
 # arrival at each block's clock pin against the registers' mean, after the tree is finished
@@ -226,7 +219,6 @@ proc speed_up_clock_gates {from to} {
 proc group_clock_sinks {clock_net_name name box buffer_cell} {
   lassign $box x0 y0 x1 y1
   set root [[block] findNet $clock_net_name]
-  set ::grouped_box($name) $box
   set net [odb::dbNet_create [block] clknet_group_$name]
   $net setSigType CLOCK
   set moved 0
@@ -255,17 +247,8 @@ proc group_clock_sinks {clock_net_name name box buffer_cell} {
   puts "clock tree: $moved sinks of the $name strip grouped behind clkbuf_group_$name"
 }
 
-# A grouped branch comes off the tree and is fed like a block: its latency is that of its registers behind the
-# group buffer's input, and lead brings them that much ahead of the other registers. Tree buffers left without
-# a load are removed.
-proc ungroup_from_tree {name corner lead} {
-  set buffer [[block] findInst clkbuf_group_$name]
-  set input [$buffer findITerm A]
-  set arrival [clock_arrival_at [get_pins clkbuf_group_$name/A] $corner]
-  set mean [register_mean $corner [list $::grouped_box($name)] 1]
-  set latency [expr {$mean - $arrival + $lead}]
-  set net [$input getNet]
-  $input disconnect
+# tree buffers that a disconnection left without a load, up to the first one that still drives something
+proc remove_unloaded_clock_buffers {net} {
   while {[llength [$net getITerms]] == 1} {
     set driver [[lindex [$net getITerms] 0] getInst]
     if {![string match clkbuf_* [$driver getName]]} {
@@ -276,8 +259,6 @@ proc ungroup_from_tree {name corner lead} {
     odb::dbNet_destroy $net
     set net $upstream
   }
-  puts [format "clock tree: group %s taken off the tree, its registers %.1f ps behind its buffer" $name [expr {$latency - $lead}]]
-  return [list $input $latency]
 }
 
 # mean clock arrival of the registers inside the boxes, or outside all of them

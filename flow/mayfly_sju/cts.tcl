@@ -6,53 +6,76 @@ source flow/lib/top_session.tcl
 source flow/mayfly_sju/setup.tcl
 set flow_scan_free 1
 
-open_top_stage $build_dir/5_detail.odb $repair_corners $sdc_func
+set step $::env(STEP)
+if {$step eq "tree"} {
+  open_top_stage $build_dir/5_detail.odb $repair_corners $sdc_func
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_wire_rc -clock -layer M5
+  speed_up_clock_gates ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL
+
+  # memories and lanes come off the root net before the tree is built
+  set memories {}
+  set lanes {}
+  foreach iterm [detach_macro_clocks $clock_port] {
+    if {[[[$iterm getInst] getMaster] getName] eq $lane_cell} {
+      lappend lanes $iterm
+    } else {
+      lappend memories $iterm
+    }
+  }
+
+  # each port strip is a branch of its own
+  set west [[[block] findInst u_lane0] getBBox]
+  set east [[[block] findInst u_lane2] getBBox]
+  set die [[block] getDieArea]
+  group_clock_sinks $clock_port west [list 0 0 [expr {[$west xMin] - 1}] [$die yMax]] $clock_root_buffer
+  group_clock_sinks $clock_port east [list [expr {[$east xMax] + 1}] 0 [$die xMax] [$die yMax]] $clock_root_buffer
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  set_propagated_clock [all_clocks]
+  attach_macro_clocks $memories $clock_port
+
+  # The strips' branches come off the tree and, like the lanes, are fed from the port.
+  set fed {}
+  foreach name {west east} {
+    set buffer [[block] findInst clkbuf_group_$name]
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    $input disconnect
+    remove_unloaded_clock_buffers $net
+    lappend fed $input
+  }
+  feed_block_clocks [concat $fed $lanes] $clock_port $clock_root_buffer
+  save_stage 6_1_tree
+  exit
+}
+
+# In a session of its own, which reads the feeds' wires: the rest of the tree is held back behind the strips,
+# at the fast corner, where the ports' hold is judged, and then the lanes are brought to the registers' mean.
+open_top_stage $build_dir/6_1_tree.odb $repair_corners $sdc_func
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
-
-speed_up_clock_gates ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL
-# memories and lanes come off the root net before the tree is built
-set memories {}
-set lanes {}
-foreach iterm [detach_macro_clocks $clock_port] {
-  if {[[[$iterm getInst] getMaster] getName] eq $lane_cell} {
-    lappend lanes $iterm
-  } else {
-    lappend memories $iterm
-  }
-}
-
-# each port strip is a branch of its own
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
 set west [[[block] findInst u_lane0] getBBox]
 set east [[[block] findInst u_lane2] getBBox]
 set die [[block] getDieArea]
-group_clock_sinks $clock_port west [list 0 0 [expr {[$west xMin] - 1}] [$die yMax]] $clock_root_buffer
-group_clock_sinks $clock_port east [list [expr {[$east xMax] + 1}] 0 [$die xMax] [$die yMax]] $clock_root_buffer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
-set_propagated_clock [all_clocks]
-attach_macro_clocks $memories $clock_port
-estimate_parasitics -placement
+set strips [list [list 0 0 [expr {[$west xMin] - 1}] [$die yMax]] [list [expr {[$east xMax] + 1}] 0 [$die xMax] [$die yMax]]]
+delay_tree_root $clock_port FF $strips $strip_lead $clock_delay_buffer
 
 # the lanes' own tree latency, as their views give it
 set latency_file $lane_dir/mayfly_lane_clock_$synth_corner.txt
 set lane_latency [string trim [read [open $latency_file]]]
 puts "clock tree: lane latency $lane_latency ps from $latency_file"
-
-# the strips' branches off the tree and ahead of the spine, then the lanes, each from the port
-# The strips' branches come off the tree and are fed from the port as early as it allows; the rest of the tree
-# is then held back behind them, at the fast corner, where the ports' hold is judged.
-set groups {}
-foreach name {west east} {
-  lappend groups {*}[lindex [ungroup_from_tree $name FF 0] 0] 1e9
-}
-feed_block_clocks $groups $clock_port FF $clock_root_buffer $clock_delay_buffer
-delay_tree_root $clock_port FF [list $::grouped_box(west) $::grouped_box(east)] $strip_lead $clock_delay_buffer
+set lanes {}
 set items {}
-foreach iterm $lanes {
-  lappend items $iterm $lane_latency
+foreach name {u_lane0 u_lane1 u_lane2 u_lane3} {
+  lappend lanes [[[block] findInst $name] findITerm $clock_port]
+  lappend items $name/$clock_port $lane_latency
 }
-feed_block_clocks $items $clock_port $synth_corner $clock_root_buffer $clock_delay_buffer
+tune_block_feeds $items $synth_corner $clock_delay_buffer
 report_block_clocks $lanes $lane_latency $synth_corner
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again on the built tree.

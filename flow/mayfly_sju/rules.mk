@@ -74,8 +74,11 @@ sju-final: $(SJU_BUILD)/final/mayfly_sju.gds
 $(SJU_BUILD)/cts.hash: FORCE | $(SJU_BUILD)/5_detail.odb
 	$(call stamp,$(SJU_BUILD)/5_detail.odb flow/mayfly_sju/cts.tcl $(sju_flow_routed),$(SJU_THREADS))
 
-$(SJU_BUILD)/6_cts.odb: $(SJU_BUILD)/cts.hash
-	$(call sju_run,6_cts,$(OPENROAD) -no_init -no_splash -exit flow/mayfly_sju/cts.tcl)
+$(SJU_BUILD)/6_1_tree.odb: $(SJU_BUILD)/cts.hash
+	$(call sju_run,6_1_tree,STEP=tree $(OPENROAD) -no_init -no_splash -exit flow/mayfly_sju/cts.tcl)
+
+$(SJU_BUILD)/6_cts.odb: $(SJU_BUILD)/6_1_tree.odb
+	$(call sju_run,6_cts,STEP=balance $(OPENROAD) -no_init -no_splash -exit flow/mayfly_sju/cts.tcl)
 
 $(SJU_BUILD)/grt.hash: FORCE | $(SJU_BUILD)/6_cts.odb
 	$(call stamp,$(SJU_BUILD)/6_cts.odb flow/mayfly_sju/route.tcl $(sju_flow_routed),$(SJU_THREADS))
