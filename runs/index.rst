@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something. Clocks are ideal and hold is not repaired before a clock tree exists, so hold reads 0 at these stages. No run has reached global routing or detailed routing yet, so overflow and DRC counts are not measured. Timing is at SS with 5% OCV and 27 ps setup uncertainty, on the typical-only SRAM views, and is an estimate.
+Each row is a run that decided something. Clocks are ideal and hold is not repaired before a clock tree exists, so hold reads 0 at those stages. Overflow comes from the global router (five iterations for the top's placement runs), DRC from the detailed router and the sign-off command. Timing is at SS with 5% OCV and 27 ps setup uncertainty (hold at FF), on the typical-only SRAM views, and is an estimate. ``signoff.csv`` holds the figures that ``signoff run --record`` wrote.
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +76,53 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - not run
      - die 404.30 x 232.47 um, 51.3%
      - ``05_top_egress_slices.rst``
+   * - 06a
+     - top, corridors and margins
+     - global route
+     - -3.9 ps
+     - -15.7 ps
+     - 0
+     - 89,833
+     - not run
+     - die 426.44 x 238.41 um
+     - ``06_top_crossings.rst``
+   * - 06b
+     - top, band buffers
+     - global route
+     - -11.6 ps
+     - -137.4 ps
+     - 0
+     - 43,028
+     - not run
+     - die 426.44 x 238.41 um
+     - ``06_top_crossings.rst``
+   * - 06c
+     - top, memory rows apart
+     - global route
+     - 
+     - 
+     - 0
+     - 30,997
+     - not run
+     - die 428.38 x 238.41 um
+     - ``06_top_crossings.rst``
+   * - 06d
+     - top, 12 um margins
+     - global route
+     - -12.9 ps
+     - -194.0 ps
+     - 0
+     - 16,096
+     - not run
+     - die 430.38 x 242.46 um, 49.2%
+     - ``06_top_crossings.rst``
+   * - 07
+     - lane
+     - GDS, full sign-off
+     - 0 (+32.9 ps at sign-off)
+     - 0
+     - -8.6 ps (sign-off, FF)
+     - 0
+     - 0 (router), sign-off routing passes
+     - die 177.55 x 103.14 um
+     - ``07_lane_routed.rst``

@@ -1,11 +1,12 @@
 # Routing and finishing steps shared by the lane and the top.
 
 # Global route with the tree's clocks propagated, then setup and hold repair on its parasitics and an incremental
-# reroute of what repair changed. Overflow stops the stage: detailed routing starts only without it.
-proc global_route_stage {stage adjustment} {
+# reroute of what repair changed. Overflow stops the stage unless the level allows it, and then its map is kept.
+proc global_route_stage {stage adjustment iterations allow_congestion} {
   set_global_routing_layer_adjustment $::signal_layers $adjustment
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
-  global_route -congestion_iterations 30 -congestion_report_file [report_file $stage.congestion.rpt] -verbose
+  set allow [expr {$allow_congestion ? "-allow_congestion" : ""}]
+  global_route -congestion_iterations $iterations -congestion_report_file [report_file $stage.congestion.rpt] -verbose {*}$allow
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
   report_stage_timing $stage.before_repair

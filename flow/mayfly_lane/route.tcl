@@ -13,8 +13,11 @@ open_stage $build_dir/$previous.odb $repair_corners $sdc_func
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 
+set route_iterations 30
+set route_allow_congestion 0
+
 if {$step eq "global"} {
-  global_route_stage 6_1_global_route $route_adjustment
+  global_route_stage 6_1_global_route $route_adjustment $route_iterations $route_allow_congestion
   report_func_timing 6_1_global_route scan_en
   save_stage 6_1_global_route
 }

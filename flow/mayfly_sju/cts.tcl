@@ -87,7 +87,9 @@ report_stage_timing 6_cts.before_repair
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-detailed_placement
+
+# The strips are full beside the bands, so cells may move further than the default to find a site.
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose -report_file_name [report_file 6_cts.placement.rpt]
 global_connect

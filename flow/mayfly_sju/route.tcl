@@ -14,8 +14,13 @@ open_top_stage $build_dir/$previous.odb $repair_corners $sdc_func
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 
+# The global route ends with a small overflow in the spine's south half, which is left to the detailed
+# router; its map is kept with the stage's reports.
+set route_iterations 15
+set route_allow_congestion 1
+
 if {$step eq "global"} {
-  global_route_stage 7_1_global_route $route_adjustment
+  global_route_stage 7_1_global_route $route_adjustment $route_iterations $route_allow_congestion
   save_stage 7_1_global_route
 }
 
