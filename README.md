@@ -2,41 +2,47 @@
 
 MAYFLY-SJU is the sparse stream join unit of a sparse tensor accelerator. It takes operand A and B fibers on two 512-bit AXI4-Stream ports, eight elements a beat, and returns the intersection or the union of their coordinates with both values on one 512-bit AXI4-Stream port, four results a beat. Four hardened join lanes (`mayfly_lane`) sit around a top level (`mayfly_sju`) that holds the AHB-Lite register file, the dispatcher, the output merge with its staging memories, and the port strips. The target is ASAP7 at 1.125 GHz (888.9 ps) with 42 SRAM macros.
 
-![placed top](doc/images/mayfly_sju_placed.png)
+![routed lane](doc/images/mayfly_lane_routed.png)
 
-The placed top (run 05b): four lanes in two columns, the east column mirrored, 11.87 um channels between them, and the spine with the staging and descriptor memories in its south half. The placed lane (run 04) is in `doc/images/mayfly_lane_placed.png`: the mask memory on the outer edge, the join beside it, the eight value banks facing each other across the gather crossbar, and the converter, packer and all signal pins on the spine-facing edge.
+The routed lane (run 07): the mask memory on the outer edge, the join beside it, the eight value banks facing each other across the gather crossbar, and the converter, packer and all signal pins on the spine-facing edge. The placed top is in `doc/images/mayfly_sju_placed.png`.
 
-**Status: not signed off.** Both levels are synthesized and placed at full size. Clock trees, routing, GDS and the full sign-off run are not done yet, so only the function checks, the lane's early sign-off and the project's own scripts have been run. Figures below come from the commit that holds this file.
+**Status: not signed off.** The lane is routed, streamed to GDS and has had a full sign-off run, which fails on hold, clock slew and port skew, and IR drop (run 07). TOP_STATUS Figures below come from the commit that holds this file and name their run.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 888.9 ps | placed at 888.9 ps | runs 04, 05b |
-| lane setup WNS after placement, SS, 5% OCV, 27 ps uncertainty | at least -44 ps (placement goal) | +3.4 ps | run 04 (estimate, typical-only SRAM views) |
-| top setup WNS after placement | at least -44 ps (placement goal) | -4.1 ps | run 05b (estimate) |
-| setup and hold at SS and FF, both levels, every mode | no violation after routing | not run (no clock tree or routing yet) | |
-| lane cells | about 24,000 | 28,300 (4,921 flops, 47 clock gates) | run 04 |
-| top cells | about 15,000 | 27,239 (about 6,200 flops), listed as a miss | run 05 |
-| lane utilization | 47% at the start | 47.7% | run 04 |
-| top utilization (spine and port strips) | 52% at the start | 51.3% at the floorplan | run 05b |
-| SLVT share | at most 28% | lane 7.9%, top 24.6% (unit 11.6%) | runs 04, 05b |
-| channel between lanes | at most 12 um | 11.87 um | run 05b |
-| static IR drop at 1.25 times peak power | 3% per rail (top share 2.0% at 1x) | early estimate on the floorplan grid, vectorless power: VDD 2.62%, VSS 2.80% at 1.25 times (top grid only) | early IR run, estimate |
+| core clock | 888.9 ps | lane setup met at sign-off (+32.9 ps at SS); TOP_SETUP | 07, TOP_RUN |
+| hold at SS and FF, every mode | no violation | lane -8.6 ps at FF on 43 memory write-data pins (estimate, typical-only memory views); TOP_HOLD | 07, TOP_RUN |
+| clock slew at TT | at most 60 ps | lane 157.7 ps on 5 pins of one leaf | 07 |
+| port-register skew | at most 44.4 ps (lane) | lane 54.0 ps at one register | 07 |
+| lane cells | about 24,000 | 28,291 after synthesis | 07 |
+| top cells | about 15,000 | 27,239 after synthesis, listed as a miss | 05 |
+| lane utilization | 47% at the start | 47.7% | 04 |
+| top utilization (spine and port strips) | 52% at the start | 49.2% at the floorplan, since the spine keeps the 35.10 um that its memories need and the taller die enlarges the strips | 06d |
+| SLVT share | at most 28% | lane 7.9%, top 24.6% at placement | 04, 05b |
+| channel between lanes | at most 12 um | 11.87 um | 06d |
+| static IR drop, sign-off at the workload's power | lane 0.4%, top 2.0% | lane VDD 0.573%, VSS 0.451% (estimate, memory power from the specification's figures); TOP_IR | 07, TOP_RUN |
+| DRC, LVS, routing, antennas | no error | lane passes | 07 |
 | results a cycle, dense unions of 1, 2, 8, 512 windows | at least 3.98 | 3.9805 | bench `test=workload` |
 | results a cycle, intersection at the full feed | four a cycle | 2.0074 (open, see below) | bench `test=intersect_rate` |
 | mask read to first result | at most 13 cycles | 12 | `tests/latency_tb.sv` |
-| mutants caught, all / control | 85% / 70% | pass at both levels | `signoff --only mutants` |
-| memory BIST on all 42 macros | passes | passes on RTL (about 2,570 cycles) | bench `test=bist` |
+| coverage, lines and branches | 90% | lane 100% and 100%, top 100% and 100% | `signoff --only coverage` |
+| mutants caught, all / control | 85% / 70% | lane 26 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | `signoff --only mutants` |
+| memory BIST on all 42 macros | passes | passes on RTL, on the lane's final netlist in sign-off's gate-level bench, and on the placed netlists of both levels with `make bist-gates` | bench `test=bist`, 07 |
+| scan chains | at most 1,000 flops, one domain each | lane 8 chains of 609 to 616 flops; top 40 chains on the placed netlists | `make scan-shift` |
+| no control output unknown after reset | none | none (four-state Icarus, unit and lane) | `make four-state` |
 
 ## Open items
 
 - An intersection that keeps both operand ports full gives about two results a cycle, because one lane takes a stream at a time at four elements a cycle. It is listed in `signoff/pending`.
 - Transitions from short to long segments cost the output the difference of their intake times; the workload measures 3.9805, just above its goal.
-- The lane's cell count is 18% over the estimate at `WINDOW` 64, the smallest window allowed, and the top's is 82% over; the unit comes to about 140,000 cells against 111,000. The top's size is listed in `signoff/pending`.
-- The early IR estimate of the top's grid is above the top's 2.0% share at the workload's power.
-- A global route of the placed top overflows (total 206,996, over the lanes' pin edges and in the spine), so the top does not route as placed (run 05).
-- Clock trees, routing, GDS, the full sign-off, flat timing, IR drop, gate-level BIST and the scan shift simulation are still to be done.
+- The lane's cell count is 18% over the estimate at `WINDOW` 64, and the top's is 82% over. The top's size is listed in `signoff/pending`.
+- Lane (run 07): three B banks' clock pins share one leaf up to 56.9 um away, which breaks the clock slew limit and port skew. The memories' write-data pins miss hold by up to 8.6 ps at FF. The lane's M5 straps are too sparse for the 0.4% IR share. Each fix needs a pass from the clock tree.
+- TOP_OPEN
+- The result sidebands `m_r_tlast`, `m_r_tkeep` and `m_r_tuser` are unknown after reset while `m_r_tvalid` is low, which AXI4-Stream allows; the four-state check judges them only with valid.
+- Mutant survivors: at the top a value-bank enable stuck at 1 (no output can see extra reads) and a BIST engine running each step as one operation (needs a faulty memory model), and four in the lane on another draw's margin.
+- RTL freeze is not declared, because the routed top has not passed its sign-off run.
 
 ## Layout of the repository
 
@@ -60,14 +66,21 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the function checks of both levels (`signoff run ... --only lock,design,bench,mutants`), the lane flow through global placement with its floorplan, scan and SLVT checks, the top's synthesis, `signoff run --early` on both levels and the latency test, and ends with a count of passed and failed steps.
+The test command is `make ci`, which `.ci/run` calls. It runs the function checks of both levels (`signoff run ... --only lock,design,bench,coverage,mutants`), the lane flow through global placement with its floorplan, scan and SLVT checks, the top's synthesis, `signoff run --early` on both levels, the latency test and the four-state check, and ends with a count of passed and failed steps.
+
+`make signoff` builds both levels from a clean checkout to GDS, runs `signoff run --record` on the lane and then the top, and runs the project's own checks on the results. It takes hours and runs outside CI.
 
 | target | result |
 |---|---|
-| `make lane-place` | lane through detailed placement in `build/mayfly_lane/` |
-| `make lane-abstract` | lane LEF and timing models for SS, TT and FF |
-| `make sju-place` | top through detailed placement on the lane's views |
-| `make lane-picture` | `doc/images/mayfly_lane_placed.png` |
+| `make lane-final lane-abstract` | routed lane, GDS in `build/mayfly_lane/final/`, LEF and timing views for SS, TT and FF |
+| `make sju-final` | routed top and its GDS in `build/mayfly_sju/final/`, on the lane's views |
+| `make scan-shift` | chain trace and shift simulation through every chain of both final netlists |
+| `make bist-gates` | memory BIST of all 42 macros on the final netlists of the top and its lanes |
+| `make flat-timing` | flat timing of the top with its four lanes, `func` and `shift` at SS and FF, from sign-off's netlists and parasitics |
+| `make ir-scaled` | static IR of VDD and VSS at 1.25 times the workload's power, both levels |
+| `make four-state` | four-state Icarus run of the unit and a lane after reset |
+| `make lane-check`, `make sju-check` | floorplan, scan, utilization, channel and SLVT checks |
+| `make own-checks-selftest`, `make netlist-sim-selftest`, `make four-state-selftest` | each own check run on its bad inputs in `tests/cases/`, passing only when the check fails |
 | `scripts/run_bench.sh` | bench runs outside sign-off; `--latency` for the latency test |
 
-`THREADS` sets the thread count of every OpenROAD run (default 4). Each stage saves a database and reruns only when the content of its inputs changes.
+`THREADS` sets the thread count of every OpenROAD run (default 4; the results in `runs/` use 8). Each stage saves a database and reruns only when the content of its inputs, thread count included, changes. The `signoff` command is not wrapped or copied; where it cannot serve, a `tool:` row in `signoff/pending` says so.
