@@ -126,3 +126,13 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - 0 (router), sign-off routing passes
      - die 177.55 x 103.14 um
      - ``07_lane_routed.rst``
+   * - 08
+     - top, strips fed from the clock port
+     - clock tree
+     - -124.3 ps
+     - -2,082.5 ps
+     - -3.5 ps
+     - not run
+     - not run
+     - die 430.38 x 242.46 um
+     - ``08_top_clock_tree.rst``
