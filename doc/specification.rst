@@ -244,6 +244,10 @@ Crossings between the domains:
 
 Every crossing runs from a register to a synchronizer or a qualified register and is bounded to one ``core_clk`` period (888.9 ps) in the SDC.
 
+The lane's tree is its own. The memories' clock pins hang on the nearest leaf of its ungated tree, and the clock gates are the SLVT twins of the RTL's cells, whose enable setup is about 35 ps at SS. The lane's handshake inputs (``in_a_valid``, ``in_b_valid``, ``out_ready``) feed its clock gates, whose clock arrives a gated subtree ahead of the registers, so they are budgeted 40% of the period outside the lane, and every other lane port 60%. The top drives them straight from flops beside the pin edge.
+
+At the top, each port strip's registers form one branch and each lane's clock pin is fed from the clock port through a buffer at the port, one where the feed turns from the spine and one at the branch or pin. The rest of the tree is held back behind delay buffers until its registers come 30 ps after the strips' at FF, so that the operand and result ports hold with no minimum input delay, and each lane's feed is delayed until its clock pin arrives at the registers' mean less the lane's own latency as its view gives it (234.6 ps at SS).
+
 Resets
 ------
 
@@ -342,7 +346,7 @@ The sustained intake is four elements a cycle per operand. An intersection that 
 Floorplan
 ---------
 
-Areas come from the synthesized netlists, with every flop counted as a scan flop. The lane's outline follows from its area at 47% utilization, and the top's spine and port strips from the top's area at 52%. The figures are those of runs 04 and 05b.
+Areas come from the synthesized netlists, with every flop counted as a scan flop. The lane's outline follows from its area at 47% utilization, and the top's spine and port strips from the top's area at 52%. The figures are those of runs 04, 05b and 06d.
 
 .. list-table::
    :header-rows: 1
@@ -366,9 +370,11 @@ Areas come from the synthesized netlists, with every flop counted as a scan flop
      - 17,711 um2 (175.39 x 100.98 um core)
      - 11,436 um2 (spine and port strips)
 
-The lane's die adds 1.08 um on each side to its core (177.55 x 103.14 um). Along the die's width, the west port strip (8.05 um), a lane, the spine (35.10 um), a lane and the east port strip (6.05 um) give 404.30 um. Along its height, the south margin (7.10 um), a lane, the channel (11.87 um), a lane and the north margin (7.22 um) give 232.47 um. The die is 1.74 to 1. The spine is widened from the 34.56 um that 52% would give to 35.10 um, so that its six memories fit in its south half below 114 um, and the top starts at 51.3%.
+The lane's die adds 1.08 um on each side to its core (177.55 x 103.14 um). Along the die's width, the west port strip (8.05 um), a routing corridor (8.05 um), a lane, a spine corridor (9.02 um), the spine (35.10 um), a spine corridor (9.02 um), a lane and the east port strip (6.05 um) give 430.38 um. Along its height, the south margin (12.10 um), a lane, the channel (11.87 um), a lane and the north margin (12.22 um) give 242.46 um. The die is 430.38 x 242.46 um (104,350 um2), 1.78 to 1. The spine is widened from the 32.5 um that 52% would give to 35.10 um, so that its six memories fit, and the top starts at 49.2% because the taller die also enlarges the strips.
 
-Pins cross a lane column only in its channel and its north and south margins, on M2, M4 and M6, where a micron of height holds about 64 tracks a layer, 75% of them usable. The west column carries both operand streams from the ingress to the dispatcher (two times 384 element bits, the counts, flags, tags and handshakes, about 830 signals), which needs about 17 um of the 26.2 um that the channel and margins give. The east column carries the result path from the merge to the egress (about 360 signals and the handshake), about 8 um. The channel of 11.87 um stays below the 12 um limit.
+The corridors and margins carry routing only and have hard placement blockages. The spine corridors take the vertical wiring between the lanes' 3,024 pins and the spine's logic, and the west corridor takes the operand crossings' climb from the strip to the margins and the channel. The spine's memories stand in three rows from the die's bottom edge, 6 um apart, so that M2 and M4 can cross the spine between them.
+
+Pins cross a lane column only in its channel and its north and south margins, on M2, M4 and M6, where a micron of height holds about 64 tracks, 75% of them usable. The west column carries both operand streams from the ingress to the dispatcher (two times 384 element bits, the counts, flags, tags and handshakes, about 830 signals). The east column carries the result path from the merge to the egress (about 355 signals). Each net that crosses a column gets a buffer on either side of it at the height of the band that saves it the most climb, up to 30 nets a micron of band height, and the span between them is left to the router. The west column then carries 116 crossings in its south margin, 356 in the channel and 358 in the north margin, and the east column 38, 311 and 5. The channel of 11.87 um stays below the 12 um limit.
 
 Inside the lane, from the outer edge toward the spine: the mask memory flush with the outer edge, the join with its prefix networks, the eight value banks in four columns (A banks to the north, B banks to the south) with the gather crossbar between them, and the converter, packer and all 756 signal pins on the spine-facing edge. Global placement sees a density cap of 50% over the join and the crossbar, which are wire-bound under the densest straps. The east column is mirrored (MY), so both columns face the spine.
 

@@ -6,6 +6,14 @@ proc global_route_stage {stage adjustment iterations allow_congestion} {
   set_global_routing_layer_adjustment $::signal_layers $adjustment
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   set allow [expr {$allow_congestion ? "-allow_congestion" : ""}]
+
+  # The tree's double-spaced root nets make the router restart its iterations once per net where it is
+  # congested, so they keep the default rule.
+  foreach net [[block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
   global_route -congestion_iterations $iterations -congestion_report_file [report_file $stage.congestion.rpt] -verbose {*}$allow
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
