@@ -15,16 +15,18 @@ set_propagated_clock [all_clocks]
 
 set route_iterations 30
 set route_allow_congestion 0
+set route_repair 1
+set route_end_iteration 64
 
 if {$step eq "global"} {
-  global_route_stage 6_1_global_route $route_adjustment $route_iterations $route_allow_congestion
+  global_route_stage 6_1_global_route $route_adjustment $route_iterations $route_allow_congestion $route_repair
   report_func_timing 6_1_global_route scan_en
   save_stage 6_1_global_route
 }
 
 if {$step eq "detail"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
-  detail_route_stage 6_2_detail_route
+  detail_route_stage 6_2_detail_route $route_end_iteration
   save_stage 6_2_detail_route
 }
 

@@ -14,19 +14,22 @@ open_top_stage $build_dir/$previous.odb $repair_corners $sdc_func
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 
-# The global route ends with a small overflow in the spine's south half, which is left to the detailed
-# router; its map is kept with the stage's reports.
-set route_iterations 15
+# First pass: the global route keeps an overflow of about 36,000 after fifteen iterations, so it stops after
+# three, repair waits for a routable floorplan, and detailed routing stops after three passes with its
+# violations reported as found.
+set route_iterations 3
 set route_allow_congestion 1
+set route_repair 0
+set route_end_iteration 3
 
 if {$step eq "global"} {
-  global_route_stage 7_1_global_route $route_adjustment $route_iterations $route_allow_congestion
+  global_route_stage 7_1_global_route $route_adjustment $route_iterations $route_allow_congestion $route_repair
   save_stage 7_1_global_route
 }
 
 if {$step eq "detail"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
-  detail_route_stage 7_2_detail_route
+  detail_route_stage 7_2_detail_route $route_end_iteration
   save_stage 7_2_detail_route
 }
 
