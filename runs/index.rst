@@ -136,3 +136,23 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - not run
      - die 430.38 x 242.46 um
      - ``08_top_clock_tree.rst``
+   * - 09a
+     - top, fifteen iterations
+     - global route
+     - -645.4 ps
+     - -354,574 ps
+     - -334.1 ps
+     - 36,032
+     - not run
+     - die 430.38 x 242.46 um
+     - ``09_top_first_route.rst``
+   * - 09b
+     - top, three iterations
+     - global route
+     - -186.4 ps
+     - -7,905 ps
+     - -20.8 ps
+     - 36,408
+     - not run
+     - die 430.38 x 242.46 um
+     - ``09_top_first_route.rst``

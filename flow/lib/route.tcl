@@ -31,8 +31,10 @@ proc global_route_stage {stage adjustment iterations allow_congestion repair} {
   repair_antennas -iterations 5
   check_placement -verbose -report_file_name [report_file $stage.placement.rpt]
   global_connect
-  estimate_parasitics -global_routing
-  report_stage_timing $stage
+  if {$repair} {
+    estimate_parasitics -global_routing
+    report_stage_timing $stage
+  }
 }
 
 proc detail_route_stage {stage end_iteration} {
