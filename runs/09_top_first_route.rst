@@ -18,7 +18,7 @@ The overflow is twice that of the same floorplan before its clock tree (16,096 w
 What follows
 ------------
 
-To reach a routed and streamed database for a first full sign-off run, the top's route stage now runs three global-route iterations, skips repair, and stops detailed routing after three passes; its violations stand as the router and the sign-off command report them. Three iterations leave the same overflow with shorter detours:
+To reach a routed and streamed database for a first full sign-off run, the top's route stage now runs three global-route iterations, skips repair, and stops detailed routing after one pass; its violations stand as the router and the sign-off command report them. Three iterations leave the same overflow with shorter detours:
 
 .. code-block:: text
 

@@ -15,12 +15,12 @@ set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 
 # First pass: the global route keeps an overflow of about 36,000 after fifteen iterations, so it stops after
-# three, repair waits for a routable floorplan, and detailed routing stops after three passes with its
+# three, repair waits for a routable floorplan, and detailed routing stops after its first pass with its
 # violations reported as found.
 set route_iterations 3
 set route_allow_congestion 1
 set route_repair 0
-set route_end_iteration 3
+set route_end_iteration 1
 
 if {$step eq "global"} {
   global_route_stage 7_1_global_route $route_adjustment $route_iterations $route_allow_congestion $route_repair

@@ -39,7 +39,7 @@ The routed lane (run 07): the mask memory on the outer edge, the join beside it,
 - Transitions from short to long segments cost the output the difference of their intake times; the workload measures 3.9805, just above its goal.
 - The lane's cell count is 18% over the estimate at `WINDOW` 64, and the top's is 82% over. The top's size is listed in `signoff/pending`.
 - Lane (run 07): three B banks' clock pins share one leaf up to 56.9 um away, which breaks the clock slew limit and port skew. The memories' write-data pins miss hold by up to 8.6 ps at FF. The lane's M5 straps are too sparse for the 0.4% IR share. Each fix needs a pass from the clock tree.
-- Top (runs 08 and 09): the port strips' registers sit at the end of long clock feeds, so the rest of the tree is held back behind them, and the result-ready input misses its 65% budget by 124 ps after the tree. After the tree the global route keeps an overflow of about 36,000, mostly vertical on M3 and M5 and in the spine's south half beside the staging memories, so the top does not route clean on this floorplan. It is taken through a first, dirty route (three global-route iterations, no repair, three detailed passes) only to reach a streamed database for a full sign-off run.
+- Top (runs 08 and 09): the port strips' registers sit at the end of long clock feeds, so the rest of the tree is held back behind them, and the result-ready input misses its 65% budget by 124 ps after the tree. After the tree the global route keeps an overflow of about 36,000, mostly vertical on M3 and M5 and in the spine's south half beside the staging memories, so the top does not route clean on this floorplan. It is taken through a first, dirty route (three global-route iterations, no repair, one detailed pass) only to reach a streamed database for a full sign-off run.
 - The result sidebands `m_r_tlast`, `m_r_tkeep` and `m_r_tuser` are unknown after reset while `m_r_tvalid` is low, which AXI4-Stream allows; the four-state check judges them only with valid.
 - Mutant survivors: at the top a value-bank enable stuck at 1 (no output can see extra reads) and a BIST engine running each step as one operation (needs a faulty memory model), and four in the lane on another draw's margin.
 - RTL freeze is not declared, because the routed top has not passed its sign-off run.
