@@ -18,10 +18,25 @@ The overflow is twice that of the same floorplan before its clock tree (16,096 w
 What follows
 ------------
 
-To reach a routed and streamed database for a first full sign-off run, the top's route stage now runs three global-route iterations, skips repair, and stops detailed routing after one pass; its violations stand as the router and the sign-off command report them. Three iterations leave the same overflow with shorter detours:
+To reach a routed and streamed database for a first full sign-off run, the top's route stage now runs three global-route iterations, skips repair, and stops detailed routing after two passes (the router counts from 0); its violations stand as the router and the sign-off command report them. Three iterations leave the same overflow with shorter detours:
 
 .. code-block:: text
 
    Total          4563787       1551764           34.00%            27 / 26 / 36408
    timing 7_1_global_route.before_repair: setup WNS -186.4 ps, TNS -7905.2 ps, hold WNS -20.8 ps
  The floorplan needs more room where the overflow sits: the staging memories out of the spine's centre, or a wider spine with the strips' clock branches fed from the channel.
+
+First route and sign-off
+------------------------
+
+The first detailed pass left 195,283 violations and the second 83,692, in 42 minutes. The final database, extracted, reads setup -406.7 ps and hold -269.6 ps. ``signoff run signoff/mayfly_sju.toml -j 12 --record`` on it gave, among others:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.40675 ns (at least 0), u_ingress_a/beat_elements[358]$_DFFE_PP_/QN to u_dispatcher/u_feed_a/entry1[401]$_DFF_P_/D; 2098 of 14348 endpoints miss
+   fail hold/func/SS: -0.22337 ns (at least 0), s_a_tdata[79] to u_ingress_a/beat_elements[63]$_DFFE_PP_/D; 1028 of 14342 endpoints miss
+   fail slew/func/SS: 1571 pins over; worst clkbuf_block_far_0/A 0.9177 ns (at most 0.32)
+   fail synth/test=workload: fails from ones: %Error: mayfly_packer.sv:156: Assertion failed
+   error run: power.macro_mw: fakeram7_256x32 must be a macro of the layout, with a power above zero
+
+Passed: lock, placement, grid, design, equivalence, parasitics, corners, coverage, bench, macros and RTL. The rest is listed in ``signoff/pending``. The clock feeds to the strips (918 ps slew at the far buffer) and the crossing spans cross the lane columns unbuffered, which is where the floorplan has to give next.

@@ -156,3 +156,13 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - not run
      - die 430.38 x 242.46 um
      - ``09_top_first_route.rst``
+   * - 09c
+     - top, first dirty route
+     - GDS, full sign-off
+     - -406.8 ps (sign-off, SS)
+     - 
+     - -223.4 ps (sign-off, SS)
+     - 36,408
+     - 83,692 (router)
+     - die 430.38 x 242.46 um
+     - ``09_top_first_route.rst``

@@ -92,3 +92,28 @@ to_ns = "peak_end_ns"
 [[goal]]
 figure = "bench_intersect_results_per_cycle"
 min = 3.98
+
+# crossings between hclk and core_clk, as the specification's clocks section lists them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_registers.acknowledge", "u_core_registers.core_irq", "u_core_registers.core_ready", "u_regfile.request"]
+reason = "request, acknowledge, core ready and interrupt level each pass a two-stage synchronizer into the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.u_sync.meta"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_registers.response_error", "u_core_registers.response_read_data"]
+to = ["u_regfile.hreadyout", "u_regfile.hresp", "u_regfile.hrdata"]
+reason = "read data and error are held while the acknowledge is high and taken only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.request_write", "u_regfile.request_write_data", "u_regfile.request_address"]
+to = ["u_core_registers.write", "u_core_registers.table_write_data", "u_core_registers.address"]
+reason = "address, write flag and write data are held while the request is high and taken only after the synchronized request"

@@ -15,7 +15,7 @@ set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 
 # First pass: the global route keeps an overflow of about 36,000 after fifteen iterations, so it stops after
-# three, repair waits for a routable floorplan, and detailed routing stops after its first pass with its
+# three, repair waits for a routable floorplan, and detailed routing stops after its second pass with its
 # violations reported as found.
 set route_iterations 3
 set route_allow_congestion 1

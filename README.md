@@ -4,16 +4,16 @@ MAYFLY-SJU is the sparse stream join unit of a sparse tensor accelerator. It tak
 
 ![routed lane](doc/images/mayfly_lane_routed.png)
 
-The routed lane (run 07): the mask memory on the outer edge, the join beside it, the eight value banks facing each other across the gather crossbar, and the converter, packer and all signal pins on the spine-facing edge. The placed top is in `doc/images/mayfly_sju_placed.png`.
+The routed lane (run 07): the mask memory on the outer edge, the join beside it, the eight value banks facing each other across the gather crossbar, and the converter, packer and all signal pins on the spine-facing edge. The top's first, dirty route (run 09) is in `doc/images/mayfly_sju_routed.png`: four lanes in two columns with the east column mirrored, routing corridors beside them, 12 um margins and an 11.87 um channel, and the spine with its memories at the bottom.
 
-**Status: not signed off.** The lane is routed, streamed to GDS and has had a full sign-off run, which fails on hold, clock slew and port skew, and IR drop (run 07). The top has its clock tree (run 08) and cannot route clean on its floorplan (run 09); a first, dirty route is being taken to GDS for a full sign-off run. Figures below come from the commit that holds this file and name their run.
+**Status: not signed off.** The lane is routed, streamed to GDS and has had a full sign-off run, which fails on hold, clock slew and port skew, and IR drop (run 07). The top cannot route clean on its floorplan (run 09): a first, dirty route (83,692 router violations) is streamed to GDS and its full sign-off run reports the misses listed in `signoff/pending`. RTL freeze is not declared. Figures below come from the commit that holds this file and name their run.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 888.9 ps | lane setup met at sign-off (+32.9 ps at SS); top -124.3 ps after its clock tree, on the result-ready port path (placement parasitics) | 07, 08 |
-| hold at SS and FF, every mode | no violation | lane -8.6 ps at FF on 43 memory write-data pins (estimate, typical-only memory views); top -3.5 ps after its clock tree | 07, 08 |
+| core clock | 888.9 ps | lane setup met at sign-off (+32.9 ps at SS); top -406.8 ps at SS in its first, dirty route (-124.3 ps after its clock tree) | 07, 08, 09 |
+| hold at SS and FF, every mode | no violation | lane -8.6 ps at FF on 43 memory write-data pins (estimate, typical-only memory views); top -223.4 ps at SS on the operand ports in its first route | 07, 09 |
 | clock slew at TT | at most 60 ps | lane 157.7 ps on 5 pins of one leaf | 07 |
 | port-register skew | at most 44.4 ps (lane) | lane 54.0 ps at one register | 07 |
 | lane cells | about 24,000 | 28,291 after synthesis | 07 |
@@ -22,8 +22,8 @@ The routed lane (run 07): the mask memory on the outer edge, the join beside it,
 | top utilization (spine and port strips) | 52% at the start | 49.2% at the floorplan, since the spine keeps the 35.10 um that its memories need and the taller die enlarges the strips | 06d |
 | SLVT share | at most 28% | lane 7.9%, top 24.6% at placement | 04, 05b |
 | channel between lanes | at most 12 um | 11.87 um | 06d |
-| static IR drop, sign-off at the workload's power | lane 0.4%, top 2.0% | lane VDD 0.573%, VSS 0.451% (estimate, memory power from the specification's figures); top not run on the routed grid | 07 |
-| DRC, LVS, routing, antennas | no error | lane passes | 07 |
+| static IR drop, sign-off at the workload's power | lane 0.4%, top 2.0% | lane VDD 0.573%, VSS 0.451% (estimate, memory power from the specification's figures); top not measured: the command stops on the locked memory power entries (listed as `tool:`) | 07, 09 |
+| DRC, LVS, routing, antennas | no error | lane passes; top 83,692 router violations after its first pass | 07, 09 |
 | results a cycle, dense unions of 1, 2, 8, 512 windows | at least 3.98 | 3.9805 | bench `test=workload` |
 | results a cycle, intersection at the full feed | four a cycle | 2.0074 (open, see below) | bench `test=intersect_rate` |
 | mask read to first result | at most 13 cycles | 12 | `tests/latency_tb.sv` |
@@ -39,10 +39,10 @@ The routed lane (run 07): the mask memory on the outer edge, the join beside it,
 - Transitions from short to long segments cost the output the difference of their intake times; the workload measures 3.9805, just above its goal.
 - The lane's cell count is 18% over the estimate at `WINDOW` 64, and the top's is 82% over. The top's size is listed in `signoff/pending`.
 - Lane (run 07): three B banks' clock pins share one leaf up to 56.9 um away, which breaks the clock slew limit and port skew. The memories' write-data pins miss hold by up to 8.6 ps at FF. The lane's M5 straps are too sparse for the 0.4% IR share. Each fix needs a pass from the clock tree.
-- Top (runs 08 and 09): the port strips' registers sit at the end of long clock feeds, so the rest of the tree is held back behind them, and the result-ready input misses its 65% budget by 124 ps after the tree. After the tree the global route keeps an overflow of about 36,000, mostly vertical on M3 and M5 and in the spine's south half beside the staging memories, so the top does not route clean on this floorplan. It is taken through a first, dirty route (three global-route iterations, no repair, one detailed pass) only to reach a streamed database for a full sign-off run.
+- Top (runs 08 and 09): the port strips' registers sit at the end of long clock feeds, so the rest of the tree is held back behind them, and the result-ready input misses its 65% budget by 124 ps after the tree. After the tree the global route keeps an overflow of about 36,000, mostly vertical on M3 and M5 and in the spine's south half beside the staging memories, so the top does not route clean on this floorplan. It is taken through a first, dirty route (three global-route iterations, no repair, two detailed passes) only to reach a streamed database for a full sign-off run.
 - The result sidebands `m_r_tlast`, `m_r_tkeep` and `m_r_tuser` are unknown after reset while `m_r_tvalid` is low, which AXI4-Stream allows; the four-state check judges them only with valid.
 - Mutant survivors: at the top a value-bank enable stuck at 1 (no output can see extra reads) and a BIST engine running each step as one operation (needs a faulty memory model), and four in the lane on another draw's margin.
-- RTL freeze is not declared, because the routed top has not passed its sign-off run.
+- RTL freeze is not declared: the top does not route clean, and its gate-level runs stop on the lane packer's credit assertion, which fires from the all-ones start before reset has acted.
 
 ## Layout of the repository
 
