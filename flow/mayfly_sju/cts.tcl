@@ -102,7 +102,10 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # fewer cells where the west strip is fullest.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+# Hold buffers stay off paths whose setup they would break: in run 13 five of them stood on the feeds' segment
+# path, where the gated beat registers launch 69 ps (FF) ahead of the delayed plain leaves, and cost it 290 ps
+# at SS. The repairer then buffers the short branch alone.
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use_cells
 
 # The strips are full beside the bands, so cells may move further than the default to find a site.

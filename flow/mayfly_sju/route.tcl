@@ -21,13 +21,22 @@ set route_end_iteration 64
 # Repair on the global-route parasitics, after the shared stage's route. Its first setup pass covers about a
 # thousand endpoints and moved one or two a second without end (run 12), so it is bounded in iterations.
 if {$step eq "global"} {
+  # The shared stage gives every layer one adjustment; the top's overflow stands on M6 over the spine's memory
+  # rows, the only horizontal layer above them, while M6 and M7 carry a sixth and a quarter of their tracks
+  # (run 13, V1). Each layer takes its own adjustment before the same global route.
+  rename set_global_routing_layer_adjustment grt_layer_adjustment
+  proc set_global_routing_layer_adjustment {layers adjustment} {
+    foreach {layer value} $::route_layer_adjustments {
+      grt_layer_adjustment $layer $value
+    }
+  }
   global_route_stage 7_1_global_route $route_adjustment $route_iterations $route_allow_congestion 0
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $grt_repair_iterations
   set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
   unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  repair_timing -hold -hold_margin $hold_margin
   set_dont_use $dont_use_cells
   detailed_placement -max_displacement {2000 400}
   global_route -end_incremental -congestion_report_file [report_file 7_1_global_route.incremental_congestion.rpt]

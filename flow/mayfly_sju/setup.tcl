@@ -53,10 +53,11 @@ set egress_reach 20.0
 # Power grid: rails, spine straps, and the M7 to M9 mesh that feeds the lanes' M6 straps. The M5 straps take
 # the next width that the LEF allows above 120 nm, which lowered the early drop from 3.3% to 2.6% on VDD. M8
 # and M9 take the widest strap that keeps the deck's 1 um spacing of wide wires at 6 um a rail, since their
-# drop sets the top's share.
+# drop sets the top's share. The M7 straps over the lanes stand 2 um apart, not 3, since run 13's early VSS peak
+# (2.51%) stood at the lanes' centres, at the end of their feed through M7.
 set rail_pitch 0.54
 set strap_m5 {-width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3}
-set strap_m7 {-width 0.544 -spacing 0.956 -pitch 3.0 -offset 0.5}
+set strap_m7 {-width 0.544 -spacing 0.456 -pitch 2.0 -offset 0.5}
 set strap_m8 {-width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.5}
 set strap_m9 {-width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.5}
 set bump_pitch 50.0
@@ -101,4 +102,7 @@ set memory_lead 40.0
 set setup_margin 5
 set hold_margin 5
 set route_adjustment 0.25
+# Global-route capacity held back a layer for detailed routing: the pin layers keep the shared 0.25, and the upper
+# layers, which carry no cell pins, keep less. Over the spine's memory rows M6 is the only horizontal layer.
+set route_layer_adjustments {M2 0.30 M3 0.25 M4 0.25 M5 0.20 M6 0.10 M7 0.10}
 set grt_repair_iterations 300
