@@ -36,7 +36,8 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+# as at the tree and at global route, hold buffers keep off paths whose setup they would break
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use_cells
 detailed_placement -max_displacement {2000 400}
 
