@@ -141,3 +141,16 @@ Figures
    * - overflow after the tree
      - 305
      - 1,626
+
+Correction
+----------
+
+The diagnosis of the worst path after the tree above is wrong. Timed again on run 13's ``6_cts.odb`` at FF, the path into ``u_dispatcher/u_feed_a/segment[5]`` carries five hold buffers (``hold7407``, ``hold9245``, ``hold7350``, ``hold11440``, ``hold7351``), 290 ps of its 1,044 ps at SS, which the tree stage's hold repair put there with setup violations allowed. The short path that asked for them launches from the feed's gated beat registers, whose clock reaches them 69 ps before the delayed plain leaf of the segment register at FF:
+
+.. code-block:: text
+
+   u_dispatcher/u_feed_a/entry[1383]/CLK   328.2 ps at FF (behind slot[0].u_gate)
+   u_dispatcher/u_feed_a/segment[5]/CLK    397.1 ps at FF (six leaf delay buffers)
+   hold slack with the two buffers at D     +35.4 ps, -10.6 ps without them
+
+Without the hold buffers the setup path arrives 290 ps earlier and meets by about 80 ps, so the cutter's loop needs no register stage. The next run repairs hold without allowing setup violations, at the tree, at global route and in the ECO stage, so that the repairer buffers the short branch alone.
