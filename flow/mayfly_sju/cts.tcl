@@ -4,6 +4,7 @@ source flow/lib/timing.tcl
 source flow/lib/cts.tcl
 source flow/lib/top_clock.tcl
 source flow/lib/top_session.tcl
+source flow/mayfly_sju/clock_gates.tcl
 source flow/mayfly_sju/setup.tcl
 set flow_scan_free 1
 
@@ -14,6 +15,9 @@ if {$step eq "tree"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_wire_rc -clock -layer M5
   speed_up_clock_gates ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL
+  # A clock gate keeps at most 24 registers; larger ones are split by place (run 14: the feeds' and the transfer
+  # queues' 42 gates clocked about 260 registers each through a subtree of 270 ps at SS, which their enables lost).
+  split_clock_gates ICGx1_ASAP7_75t_* 24
 
   # memories and lanes come off the root net before the tree is built
   set memories {}

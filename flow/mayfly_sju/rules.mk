@@ -73,7 +73,7 @@ sju-eco: $(SJU_BUILD)/7_3_eco.odb
 sju-final: $(SJU_BUILD)/final/mayfly_sju.gds
 
 $(SJU_BUILD)/cts.hash: FORCE | $(SJU_BUILD)/5_detail.odb
-	$(call stamp,$(SJU_BUILD)/5_detail.odb flow/mayfly_sju/cts.tcl $(sju_flow_routed),$(SJU_THREADS))
+	$(call stamp,$(SJU_BUILD)/5_detail.odb flow/mayfly_sju/cts.tcl flow/mayfly_sju/clock_gates.tcl $(sju_flow_routed),$(SJU_THREADS))
 
 $(SJU_BUILD)/6_1_tree.odb: $(SJU_BUILD)/cts.hash
 	$(call sju_run,6_1_tree,STEP=tree $(OPENROAD) -no_init -no_splash -exit flow/mayfly_sju/cts.tcl)
