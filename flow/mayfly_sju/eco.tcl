@@ -33,7 +33,9 @@ foreach inst [[block] getInsts] {
 }
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
+# Each setup move on the routed top sends the router back over its nets, so the pass is bounded as at global
+# route; misses of the RTL's depth are not an ECO's to fix.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 100
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 unset_dont_use [get_lib_cells $hold_cells]
 # as at the tree and at global route, hold buffers keep off paths whose setup they would break
