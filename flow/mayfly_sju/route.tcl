@@ -31,14 +31,16 @@ if {$step eq "global"} {
     }
   }
   global_route_stage 7_1_global_route $route_adjustment $route_iterations $route_allow_congestion 0
-  global_route -start_incremental
   # Slew and load repair reads placement estimates: on the global route's parasitics every repeater sent the
   # router back over its dirty nets (mazeRouteMSMD under ensureWireParasitic), and the first pass had not ended
-  # after 25 minutes in run 13 nor after 20 in run 14. Timing repair then reads the route, with the changed nets
-  # routed again at once.
+  # after 25 minutes in run 13 nor after 20 in run 14. Its changes are routed at once, and timing repair then
+  # reads the route. The router gives no parasitics while an incremental route is open (EST-0005, run 15).
+  global_route -start_incremental
   estimate_parasitics -placement
   repair_design
+  global_route -end_incremental
   estimate_parasitics -global_routing
+  global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $grt_repair_iterations
   set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
   unset_dont_use [get_lib_cells $hold_cells]
