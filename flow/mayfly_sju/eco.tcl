@@ -64,7 +64,7 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 global_connect
 detail_route_stage 7_3_eco 64
 save_stage 7_3_eco

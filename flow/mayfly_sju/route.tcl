@@ -38,7 +38,7 @@ if {$step eq "global"} {
   global_route -start_incremental
   estimate_parasitics -placement
   repair_design
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $grt_repair_iterations
@@ -47,7 +47,7 @@ if {$step eq "global"} {
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use $dont_use_cells
   detailed_placement -max_displacement {2000 400}
-  global_route -end_incremental -congestion_report_file [report_file 7_1_global_route.incremental_congestion.rpt]
+  global_route -end_incremental -allow_congestion -congestion_report_file [report_file 7_1_global_route.incremental_congestion.rpt]
   check_placement -verbose -report_file_name [report_file 7_1_global_route.placement.rpt]
   global_connect
   estimate_parasitics -global_routing
