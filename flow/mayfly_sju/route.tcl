@@ -42,10 +42,8 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $grt_repair_iterations
-  set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
-  unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $hold_margin
-  set_dont_use $dont_use_cells
+  # Hold is repaired at the tree and again in the ECO stage on extracted wires. Here, on the congested route,
+  # the hold pass ended the process without a message at its first iteration (run 15, 1,960 endpoints).
   detailed_placement -max_displacement {2000 400}
   global_route -end_incremental -allow_congestion -congestion_report_file [report_file 7_1_global_route.incremental_congestion.rpt]
   check_placement -verbose -report_file_name [report_file 7_1_global_route.placement.rpt]
