@@ -17,7 +17,7 @@ if {$step eq "extract"} {
   exit
 }
 
-# setup, then hold repair on the routed top, timed on its extracted wires at SS and FF
+# hold repair on the routed top, timed on its extracted wires at SS and FF
 open_top_stage $build_dir/7_2_detail_route.odb $repair_corners $sdc_func
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -31,11 +31,10 @@ set locations [dict create]
 foreach inst [[block] getInsts] {
   dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+# Hold repair alone, as on the lane: on the congested top every repeater of a slew or setup pass sent the router
+# back over its nets, and those passes did not finish at global route (runs 13 to 15); the setup misses left are
+# the RTL's, not an ECO's.
 global_route -start_incremental
-repair_design
-# Each setup move on the routed top sends the router back over its nets, so the pass is bounded as at global
-# route; misses of the RTL's depth are not an ECO's to fix.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 100
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 unset_dont_use [get_lib_cells $hold_cells]
 # as at the tree and at global route, hold buffers keep off paths whose setup they would break

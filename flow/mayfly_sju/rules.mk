@@ -93,7 +93,7 @@ $(SJU_BUILD)/drt.hash: FORCE | $(SJU_BUILD)/7_1_global_route.odb
 $(SJU_BUILD)/7_2_detail_route.odb: $(SJU_BUILD)/drt.hash
 	$(call sju_run,7_2_detail_route,STEP=detail $(OPENROAD) -no_init -no_splash -exit flow/mayfly_sju/route.tcl)
 
-# hold and setup repair on the routed top, timed on its extracted wires, and a reroute of what changed
+# hold repair on the routed top, timed on its extracted wires, and a reroute of what changed
 $(SJU_BUILD)/eco.hash: FORCE | $(SJU_BUILD)/7_2_detail_route.odb
 	$(call stamp,$(SJU_BUILD)/7_2_detail_route.odb flow/mayfly_sju/eco.tcl $(sju_flow_routed),$(SJU_THREADS))
 

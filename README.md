@@ -2,14 +2,14 @@
 
 MAYFLY-SJU is the sparse stream join unit of a sparse tensor accelerator. It takes operand A and B fibers on two 512-bit AXI4-Stream ports, eight elements a beat, and returns the intersection or the union of their coordinates with both values on one 512-bit AXI4-Stream port, four results a beat. Four hardened join lanes (`mayfly_lane`) sit around a top level (`mayfly_sju`) that holds the AHB-Lite register file, the dispatcher with its transfer queues, the output merge with its staging memories, and the port strips. The target is ASAP7 at 1.125 GHz (888.9 ps) with 42 SRAM macros.
 
-![top of run 13 after its clock tree](doc/images/mayfly_sju_tree.png)
+![top of run 15 after its clock tree](doc/images/mayfly_sju_tree.png)
 
-The top of run 13 after its clock tree: the four lanes in two columns (east column mirrored), the operand ingress in the west strip with A in its north half and B in its south half, the egress in the east strip, the spine with the dispatcher's transfer queues, the merge and the six memories, and the crossing buffers in their repeater stations in the bands and corridors. The routed lane (run 10) is in `doc/images/mayfly_lane_routed.png`, and the last routed top, run 12 on the RTL before the intake change, in `doc/images/mayfly_sju_routed.png`.
+The top of run 15 after its clock tree: the four lanes in two columns (east column mirrored), the operand ingress in the west strip with A in its north half and B in its south half, the egress in the east strip, the spine with the dispatcher's transfer queues, the merge and the six memories, and the crossing buffers in their repeater stations in the bands and corridors; the clock buffers spread over the spine include the 544 clock gates into which the tree stage splits the feeds' and queues' 42. The routed lane (run 10) is in `doc/images/mayfly_lane_routed.png`, and the last routed top, run 12 on the RTL before the intake change, in `doc/images/mayfly_sju_routed.png`.
 
 **Status.** The lane is signed off; the top is not.
 
 - **Lane.** `signoff run signoff/mayfly_lane.toml --record` gives SIGNOFF PASS with 28 checks at this commit, on run 10's layout, which the intake change leaves unchanged (the lane's netlist has the same md5), with the new bench and its mutants (`runs/signoff.csv`). `--release` gives SIGNOFF PASS with 29 checks, the record check included.
-- **Top.** Run 13 is the first top built with the full-rate intake. It reaches global route and is not yet routed or signed off. Its listed misses are in `signoff/pending`: setup at SS on the dispatcher's cutter loop (an RTL path of 44 levels), and global-route overflow in the spine's middle, where the transfer queues, the merge and the channel's crossings meet.
+- **Top.** Runs 14 and 15 follow run 13 on the same RTL (`runs/14_top_hold_and_gates.rst`). Run 15, with hold repair kept off setup-critical paths, per-layer global-route adjustments and each clock gate split into copies of at most 24 registers, reaches TOPSTAGE. Its listed misses are in `signoff/pending`: setup at SS on the clock gates' enables, which the RTL decides in the cycle that consumes a beat (-142.1 ps after the tree), and 43 of overflow at global route in the merge band.
 - **Function.** Every bench run passes, including the intake's; the intersection at the full feed gives 3.9844 results a cycle against 3.98 and the workload 3.9914.
 
 RTL freeze was declared at `aed0971`; the changes after it, each with its reason, are listed under Freeze below. Figures name their runs; figures that rest on the typical-only SRAM views or on the SRAM power estimates are estimates.
@@ -18,17 +18,17 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 888.9 ps | lane met at sign-off (+2.3 ps at SS); top -206.8 ps at SS after the tree, on the cutter's segment loop (RTL, 44 levels); not routed | lane 10, top 13 |
-| hold at SS and FF, every mode | no violation | lane met (+3.7 ps at FF, an estimate on the typical-only memory views); top met after the tree's repair (6,699 hold buffers), not routed | 10, 13 |
+| core clock | 888.9 ps | lane met at sign-off (+2.3 ps at SS); top -142.1 ps at SS after the tree and -312.6 ps on the global route after its bounded repair, on the clock gates' enables (the RTL decides them in the cycle that consumes a beat); not signed off | lane 10, top 15 |
+| hold at SS and FF, every mode | no violation | lane met (+3.7 ps at FF, an estimate on the typical-only memory views); top -3.8 ps in `func` after the tree's repair (5,697 hold buffers, placement parasitics), not signed off | 10, 15 |
 | clock slew at TT, port-register skew | 60 ps, 44.4 ps | lane 56.3 ps and 29.6 ps; top not measured on a routed run (strips within 3.9 ps at SS and 7.7 ps at FF of the registers' mean at the tree, an estimate) | 10, 13 |
 | lane cells | locked plan 28,500 (estimate 24,000) | 28,433 after synthesis | 10 |
-| top cells | locked plan 34,000 (estimate 15,000) | 50,568 after synthesis, under the ceiling of 51,000 | 13 |
+| top cells | locked plan 34,000 (estimate 15,000) | 50,568 after synthesis, 45,678 without buffers and ties (the size check's count), under the ceiling of 51,000 | 13 |
 | lane utilization | 47% at the start, within 1.5 points | 47.43% at the floorplan | 04 |
 | top utilization (spine and port strips) | 52% at the start, within 1.5 points | 51.9% by the floorplan's count, 53.2% by the project's check with taps and scan flops | 13 |
 | die outline | lane at most 18,340 um2, top at most 112,800 um2, about 1.7 to 1 | lane 177.77 x 103.14 um (18,335 um2); top 450.47 x 250.29 um (112,748 um2), 1.80 to 1 | 10, 13 |
 | channel between lanes | at most 12 um | 11.87 um | 13 |
 | SLVT share | at most 28% | lane 7.2% (final), top 22.5% after the tree (run 13's netlist, G3), whole unit 12.1% | 10, 13 |
-| static IR drop at the workload's power | lane 0.4%, top 2.0% | lane VDD 0.284%, VSS 0.338%; top VDD 2.10%, VSS 3.02% on run 12 (estimates on the SRAM power figures); run 13 not measured | 10, 12 |
+| static IR drop at the workload's power | lane 0.4%, top 2.0% | lane VDD 0.284%, VSS 0.338%; top VDD 2.10%, VSS 3.02% on run 12 (estimates on the SRAM power figures); early on run 15's placement VDD 2.14%, VSS 2.21% (vectorless, each lane one current source at its centre, an estimate) | 10, 12, 15 |
 | static IR drop at 1.25 times | 0.5% lane, 2.5% top, 3% summed | lane VDD 0.36%, VSS 0.42% (estimate); top not measured on a routed run | 10 |
 | DRC, LVS, routing, antennas | no error | lane passes; top not routed at this commit (run 12, on the old RTL, had 3,949 routing violations) | 10, 13 |
 | results a cycle, dense unions of 1, 2, 8, 512 windows | at least 3.98 | 3.9914 | bench `test=workload` |
@@ -42,11 +42,11 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 
 ## Open items
 
-- The top of this commit is not routed or signed off. Run 13 reaches global route with 1,626 of overflow in the spine's middle, where the transfer queues' heads fan out to the four lanes beside the merge and the channel's crossings; a placement density of 0.60 left 343 (variant V1), and the flow now uses it; the next run must remove the rest and route.
-- Setup misses by 206.8 ps after the tree on the cutter's segment loop, a path of 44 levels from the job queue's head through the job start and the cutter's consume decision to the next transfer's segment; it needs a register stage in the RTL. The clock gates' enables lose the 180 ps of their gated subtrees.
+- The top of this commit is not signed off. Run 15 reaches TOPSTAGE; its sign-off, flat timing, scaled IR, scan shift and gate-level BIST are not run, and their last results are run 12's on the old RTL.
+- Setup misses at SS on the enables of the feeds' and transfer queues' clock gates: -142.1 ps after the tree with the gates split by place, from -194.4 ps unsplit. The enable cone (the job queue's pointer or `segment_open`, the job start, the segment open, the transfer write and the beat pop, 690 ps at SS) is decided in the cycle that consumes the beat, and the gates' clock pins stand 100 to 200 ps ahead of the registers that launch it. Closing it needs a registered enable, an RTL change after freeze.
+- Global route leaves 43 of overflow in the merge band (x 220 to 250 um, y 130 to 170 um), mostly on M6; the global-route stage's hold pass ended the process on the congested route and is not run there.
 - The aspect stays at 1.80: at the frozen area and 52% utilization the spine takes the width that the corridors gave up.
 - One-window segments leave the lane's mask-ring memory without functional traffic, and they slow sparse intersections with one common element a window from about 1.0 to 0.62 results a cycle (design review I4). Four lane mutants are equivalent at the top for that reason.
-- Flat timing, scaled IR, scan shift and gate-level BIST have not been run on run 13, since it is not routed; their last results are run 12's on the old RTL.
 
 ## Freeze
 
