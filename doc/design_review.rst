@@ -157,3 +157,8 @@ The lane's mutant check then found four survivors that no stimulus at the top ca
 
 Two changes for area were made with the review's findings, because about 8,000 flops of queues and lane registers would have started the top near 70% utilization in the frozen die: a queue entry holds the window index once with each element's offset and value, and the queue heads drive the lane ports through a selection without a register of their own. The lane registers every input before use.
 
+
+Timing of the intake's clock gates
+----------------------------------
+
+Layout runs 14 and 15 found one timing fault of the intake's RTL that no placement or clock tree recovers (``runs/14_top_hold_and_gates.rst``). Each beat slot of the feeds and each entry of the transfer queues is loaded through a clock gate whose enable is the slot's load decision of the same cycle: the job start, the segment open, the transfer write and the beat pop, about 690 ps of logic at SS from the job queue's pointer or ``segment_open``. A clock gate's enable must settle before the clock reaches the gate, a gated subtree ahead of the registers that launch it, so the cone has the period less that subtree. Split by place into gates of at most 24 registers, the gates' clock pins still stand 100 to 200 ps ahead of the registers, and setup misses by 142.1 ps after the tree. The fault is open: a fix moves the load decision a cycle earlier (a beat queue whose slots load from a write pointer known a cycle ahead, and a head selected by a read pointer) or loads the slots through data enables, each an RTL change after freeze with its bench runs.

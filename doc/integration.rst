@@ -13,7 +13,7 @@ Every timing figure rests on the SRAM macros' typical-only Liberty views, which 
 Outline and pins
 ----------------
 
-The measured figures on this page come from run 12, the last routed top, whose RTL precedes the full-rate intake. Run 13, this release's RTL, is not routed yet. Its outline is 450.468 x 250.29 um (112,748 um2), its west and east pins keep the spans below, and its south pins, 96 of them for the 48 scan chains among them, spread under its 60.75 um spine from 196.86 to 255.61 um.
+The measured figures on this page come from run 12, the last routed top, whose RTL precedes the full-rate intake. Run 15, on this release's RTL, is not signed off. Its outline is 450.468 x 250.29 um (112,748 um2), its west and east pins keep the spans below, and its south pins, 96 of them for the 48 scan chains among them, spread under its 60.75 um spine from 196.86 to 255.61 um.
 
 The unit is 450.522 x 250.29 um (112,761 um2), 1.80 to 1, with its origin at the lower left corner. The abstract obstructs M1 to M9 over the whole outline. Signal pins sit on the die edge, 0.3 um deep, on M4 and M6 on the west and east edges and on M5 and M7 on the south edge. Positions below are measured along the edge from the lower left corner in the routed DEF of run 12.
 

@@ -1,7 +1,7 @@
 MAYFLY-SJU remaining margin
 ===========================
 
-The lane is signed off (layout of run 10 after its hold ECO). The top of this release (run 13, with the full-rate intake) is not routed, so its figures below are those of run 12, the last routed top, on the RTL from before the intake change, and they do not describe this release's top. This note gives the margin that remains in timing and in static IR drop at each level, from the sign-off records (``runs/signoff.csv`` and each level's ``report.json``) and the project's own checks.
+The lane is signed off (layout of run 10 after its hold ECO). The top of this release (run 15, with the full-rate intake) is not signed off, so its figures below are those of run 12, the last routed top, on the RTL from before the intake change, and they do not describe this release's top. This note gives the margin that remains in timing and in static IR drop at each level, from the sign-off records (``runs/signoff.csv`` and each level's ``report.json``) and the project's own checks.
 
 Every timing figure rests on the SRAM macros' typical-only Liberty views, with 10% derates at every corner, and is an estimate. Every IR figure rests on the specification's SRAM power estimates (256x32 1.0 mW, 64x256 3.0 mW, 128x64 of either kind 1.2 mW) and is an estimate.
 

@@ -285,7 +285,7 @@ Every crossing runs from a register to a synchronizer or a qualified register an
 
 The lane's tree is its own. Each memory's clock pin has a buffer of its own beside it, driven from the nearest leaf of the ungated tree, and the clock gates are the SLVT twins of the RTL's cells, whose enable setup is about 35 ps at SS. The lane's handshake inputs (``in_a_valid``, ``in_b_valid``, ``out_ready``) feed its clock gates, whose clock arrives a gated subtree ahead of the registers, so they are budgeted 40% of the period outside the lane, and every other lane port 60%. The top drives ``out_ready`` from the merge's own flops, and the valids and data of each lane's inputs from its operand's transfer queue heads through a selection decoded from flops, so each is a flop, a few gates and the wire to the pin.
 
-At the top, each port strip's registers form one branch, and the strips, the lanes' clock pins and the memories' clock pins are fed from the clock port, each through a buffer in a row 20 um above the die's edge, one where the feed turns from the spine and one at the branch or pin, with a repeater every 60 um on each leg. A feed of buffers scales from SS to FF as the tree does, where a leg of bare wire was balanced at SS and came 40 ps late at FF. The earlier strip's feed is delayed until both strips arrive together, because the port registers of both must stand within 44.4 ps of their common mean. The rest of the tree is held back until it is no earlier than the strips at SS. The tree builder balances the 42 clock gates' clock pins with the flops that it clocks directly, so the flops behind the gates arrive a gated subtree (about 180 ps) later. Each leaf's directly clocked flops are therefore moved behind a chain of delay buffers, about 18 ps each at SS, until they come within 15 ps of the gated flops' mean; the gates stay on the leaf, and their enables have the subtree's latency less of the cycle. Each lane's feed is delayed until its clock pin arrives at the registers' mean less the lane's own latency as its view gives it (254.0 ps at SS), and each memory's until it arrives 40 ps ahead of the registers' mean, because the memories' inputs need 50 ps of hold and their read data leaves late.
+At the top, each port strip's registers form one branch, and the strips, the lanes' clock pins and the memories' clock pins are fed from the clock port, each through a buffer in a row 20 um above the die's edge, one where the feed turns from the spine and one at the branch or pin, with a repeater every 60 um on each leg. A feed of buffers scales from SS to FF as the tree does, where a leg of bare wire was balanced at SS and came 40 ps late at FF. The earlier strip's feed is delayed until both strips arrive together, because the port registers of both must stand within 44.4 ps of their common mean. The rest of the tree is held back until it is no earlier than the strips at SS. Before the tree is built, each of the 42 clock gates of the feeds, the transfer queues and the merge is split into copies with the same clock, enable and test enable, one for each group of at most 24 of its registers by place, standing at the group's centre (544 gates in all), since a gate over some 260 registers spread across the spine gave them a subtree of four levels and its enable lost that subtree. The tree builder balances the gates' clock pins with the flops that it clocks directly, so the flops behind the gates still arrive a gated subtree (60 to 150 ps at SS) later. Each leaf's directly clocked flops are therefore moved behind a chain of delay buffers, about 18 ps each at SS, until they come within 15 ps of the gated flops' mean; the gates stay on the leaf, and their enables have the subtree's latency less of the cycle. Each lane's feed is delayed until its clock pin arrives at the registers' mean less the lane's own latency as its view gives it (254.0 ps at SS), and each memory's until it arrives 40 ps ahead of the registers' mean, because the memories' inputs need 50 ps of hold and their read data leaves late.
 
 Resets
 ------

@@ -206,3 +206,23 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - not run
      - die 450.47 x 250.29 um
      - ``13_top_full_rate.rst``
+   * - 14
+     - top, hold repair off setup paths, per-layer route adjustments, M7 lane straps at 2 um
+     - global route (stopped in its repair)
+     - -194.4 ps (after the tree)
+     - -24,971 ps
+     - -12.4 ps
+     - 152
+     - not run
+     - die 450.47 x 250.29 um
+     - ``14_top_hold_and_gates.rst``
+   * - 15
+     - top, run 14 with the clock gates split by place
+     - detailed routing, first iteration (not finished)
+     - -142.1 ps (after the tree)
+     - -53,804 ps
+     - -3.8 ps (``func``)
+     - 43
+     - 70,779 (router, first iteration)
+     - die 450.47 x 250.29 um
+     - ``14_top_hold_and_gates.rst``

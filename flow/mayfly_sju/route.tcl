@@ -42,8 +42,9 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $grt_repair_iterations
-  # Hold is repaired at the tree and again in the ECO stage on extracted wires. Here, on the congested route,
-  # the hold pass ended the process without a message at its first iteration (run 15, 1,960 endpoints).
+  # Hold is repaired at the tree and again in the ECO stage on extracted wires. A hold pass here made both worse
+  # on the congested route: with it, run 15's stage ended at -681.3 ps of setup and -151.9 ps of hold, without it
+  # at -527.9 and -91.9 ps.
   detailed_placement -max_displacement {2000 400}
   global_route -end_incremental -allow_congestion -congestion_report_file [report_file 7_1_global_route.incremental_congestion.rpt]
   check_placement -verbose -report_file_name [report_file 7_1_global_route.placement.rpt]

@@ -8,8 +8,8 @@ The top of run 15 after its clock tree: the four lanes in two columns (east colu
 
 **Status.** The lane is signed off; the top is not.
 
-- **Lane.** `signoff run signoff/mayfly_lane.toml --record` gives SIGNOFF PASS with 28 checks at this commit, on run 10's layout, which the intake change leaves unchanged (the lane's netlist has the same md5), with the new bench and its mutants (`runs/signoff.csv`). `--release` gives SIGNOFF PASS with 29 checks, the record check included.
-- **Top.** Runs 14 and 15 follow run 13 on the same RTL (`runs/14_top_hold_and_gates.rst`). Run 15, with hold repair kept off setup-critical paths, per-layer global-route adjustments and each clock gate split into copies of at most 24 registers, reaches TOPSTAGE. Its listed misses are in `signoff/pending`: setup at SS on the clock gates' enables, which the RTL decides in the cycle that consumes a beat (-142.1 ps after the tree), and 43 of overflow at global route in the merge band.
+- **Lane.** `signoff run signoff/mayfly_lane.toml --record` gives SIGNOFF PASS with 28 checks at commit `b2e2965`, whose lane inputs this commit leaves unchanged, on run 10's layout, which the intake change leaves unchanged (the lane's netlist has the same md5), with the new bench and its mutants (`runs/signoff.csv`). `--release` gives SIGNOFF PASS with 29 checks, the record check included.
+- **Top.** Runs 14 and 15 follow run 13 on the same RTL (`runs/14_top_hold_and_gates.rst`). Run 15, with hold repair kept off setup-critical paths, per-layer global-route adjustments and each clock gate split into copies of at most 24 registers, reaches detailed routing, which it did not finish in this pass (70,779 violations after the router's first iteration, against 25,371 on run 12). Its listed misses are in `signoff/pending`: setup at SS on the clock gates' enables, which the RTL decides in the cycle that consumes a beat (-142.1 ps after the tree), and the congested spine: 43 of overflow after global route, 175 after the repair's reroute, in the merge band.
 - **Function.** Every bench run passes, including the intake's; the intersection at the full feed gives 3.9844 results a cycle against 3.98 and the workload 3.9914.
 
 RTL freeze was declared at `aed0971`; the changes after it, each with its reason, are listed under Freeze below. Figures name their runs; figures that rest on the typical-only SRAM views or on the SRAM power estimates are estimates.
@@ -18,7 +18,7 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 888.9 ps | lane met at sign-off (+2.3 ps at SS); top -142.1 ps at SS after the tree and -312.6 ps on the global route after its bounded repair, on the clock gates' enables (the RTL decides them in the cycle that consumes a beat); not signed off | lane 10, top 15 |
+| core clock | 888.9 ps | lane met at sign-off (+2.3 ps at SS); top -142.1 ps at SS after the tree on the clock gates' enables, and -527.9 ps at the end of the global-route stage on the route's detours to the egress slices and the east lanes' operand inputs (the RTL decides them in the cycle that consumes a beat); not signed off | lane 10, top 15 |
 | hold at SS and FF, every mode | no violation | lane met (+3.7 ps at FF, an estimate on the typical-only memory views); top -3.8 ps in `func` after the tree's repair (5,697 hold buffers, placement parasitics), not signed off | 10, 15 |
 | clock slew at TT, port-register skew | 60 ps, 44.4 ps | lane 56.3 ps and 29.6 ps; top not measured on a routed run (strips within 3.9 ps at SS and 7.7 ps at FF of the registers' mean at the tree, an estimate) | 10, 13 |
 | lane cells | locked plan 28,500 (estimate 24,000) | 28,433 after synthesis | 10 |
@@ -42,9 +42,9 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 
 ## Open items
 
-- The top of this commit is not signed off. Run 15 reaches TOPSTAGE; its sign-off, flat timing, scaled IR, scan shift and gate-level BIST are not run, and their last results are run 12's on the old RTL.
+- The top of this commit is not signed off. Run 15 reaches detailed routing and does not finish it in this pass; its sign-off, flat timing, scaled IR, scan shift and gate-level BIST are not run, and their last results are run 12's on the old RTL.
 - Setup misses at SS on the enables of the feeds' and transfer queues' clock gates: -142.1 ps after the tree with the gates split by place, from -194.4 ps unsplit. The enable cone (the job queue's pointer or `segment_open`, the job start, the segment open, the transfer write and the beat pop, 690 ps at SS) is decided in the cycle that consumes the beat, and the gates' clock pins stand 100 to 200 ps ahead of the registers that launch it. Closing it needs a registered enable, an RTL change after freeze.
-- Global route leaves 43 of overflow in the merge band (x 220 to 250 um, y 130 to 170 um), mostly on M6; the global-route stage's hold pass ended the process on the congested route and is not run there.
+- Global route leaves 43 of overflow in the merge band (x 220 to 250 um, y 130 to 170 um), mostly on M6, and 175 after the repair's incremental reroute; the route's detours there cost the egress slices' and the east lanes' inputs up to 528 ps, and the router's first iteration leaves 70,779 violations. The spine needs fewer crossings of its middle or more room for them.
 - The aspect stays at 1.80: at the frozen area and 52% utilization the spine takes the width that the corridors gave up.
 - One-window segments leave the lane's mask-ring memory without functional traffic, and they slow sparse intersections with one common element a window from about 1.0 to 0.62 results a cycle (design review I4). Four lane mutants are equivalent at the top for that reason.
 
