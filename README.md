@@ -9,7 +9,7 @@ The top of run 15 after its clock tree: the four lanes in two columns (east colu
 **Status.** The lane is signed off; the top is not.
 
 - **Lane.** `signoff run signoff/mayfly_lane.toml --record` gives SIGNOFF PASS with 28 checks at commit `69b2538`, whose lane inputs this commit leaves unchanged, on run 10's layout, which the intake change leaves unchanged (the lane's netlist has the same md5), with the new bench and its mutants (`runs/signoff.csv`). `--release` gives SIGNOFF PASS with 29 checks, the record check included.
-- **Top.** Runs 14 and 15 follow run 13 on the same RTL (`runs/14_top_hold_and_gates.rst`). Run 15, with hold repair kept off setup-critical paths, per-layer global-route adjustments and each clock gate split into copies of at most 24 registers, reaches detailed routing, which it did not finish in this pass (70,779 violations after the router's first iteration, against 25,371 on run 12). Its listed misses are in `signoff/pending`: setup at SS on the clock gates' enables, which the RTL decides in the cycle that consumes a beat (-142.1 ps after the tree), and the congested spine: 43 of overflow after global route, 175 after the repair's reroute, in the merge band.
+- **Top.** Runs 14 and 15 follow run 13 on the same RTL (`runs/14_top_hold_and_gates.rst`). Run 15, with hold repair kept off setup-critical paths, per-layer global-route adjustments and each clock gate split into copies of at most 24 registers, reaches detailed routing, which it did not finish in this pass (70,779 violations after the router's first iteration and 25,280 after its second, against 25,371 and 10,050 on run 12). Its listed misses are in `signoff/pending`: setup at SS on the clock gates' enables, which the RTL decides in the cycle that consumes a beat (-142.1 ps after the tree), and the congested spine: 43 of overflow after global route, 175 after the repair's reroute, in the merge band.
 - **Function.** Every bench run passes, including the intake's; the intersection at the full feed gives 3.9844 results a cycle against 3.98 and the workload 3.9914.
 
 RTL freeze was declared at `aed0971`; the changes after it, each with its reason, are listed under Freeze below. Figures name their runs; figures that rest on the typical-only SRAM views or on the SRAM power estimates are estimates.
