@@ -64,7 +64,7 @@ Per-layer adjustments took the overflow of V1's placement from 343 to 132 (E1): 
 
 Run 15's thirty iterations left 43 (M6 33, M5 8, M2 and M3 2 each).
 
-The stage's ``repair_design`` stalled again on run 14 (20 minutes without a second progress line). A stack of the running process showed the cause:
+The stage's ``repair_design`` stalled again on run 14 and on E1, which share the tree (20 minutes without a second progress line). A stack of E1's process showed the cause:
 
 .. code-block:: text
 
@@ -74,7 +74,7 @@ The stage's ``repair_design`` stalled again on run 14 (20 minutes without a seco
    rsz::Resizer::resizeToTargetSlew
    rsz::RepairDesign::makeRepeater / repairNetWire (nested)
 
-Every repeater sent the global router back over its dirty nets in the congested spine. The stage now repairs slew and load on placement estimates (one net needed it) and times the rest on the route. Run 14 was stopped there and its CPU given to run 15.
+Every repeater sent the global router back over its dirty nets in the congested spine. The stage now repairs slew and load on placement estimates (one net needed it) and times the rest on the route. Run 14 and E1 were stopped there and their CPU given to run 15.
 
 Run 15 then stopped twice in the stage, each on a fault that the congested route brought out and that the next attempt fixes:
 

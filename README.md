@@ -20,7 +20,7 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 |---|---|---|---|
 | core clock | 888.9 ps | lane met at sign-off (+2.3 ps at SS); top -142.1 ps at SS after the tree on the clock gates' enables, and -527.9 ps at the end of the global-route stage on the route's detours to the egress slices and the east lanes' operand inputs (the RTL decides them in the cycle that consumes a beat); not signed off | lane 10, top 15 |
 | hold at SS and FF, every mode | no violation | lane met (+3.7 ps at FF, an estimate on the typical-only memory views); top -3.8 ps in `func` after the tree's repair (5,697 hold buffers, placement parasitics), not signed off | 10, 15 |
-| clock slew at TT, port-register skew | 60 ps, 44.4 ps | lane 56.3 ps and 29.6 ps; top not measured on a routed run (strips within 3.9 ps at SS and 7.7 ps at FF of the registers' mean at the tree, an estimate) | 10, 13 |
+| clock slew at TT, port-register skew | 60 ps, 44.4 ps | lane 56.3 ps and 29.6 ps; top not measured on a routed run (the strips 696.1 and 704.6 ps at SS at the tree of run 15, an estimate) | 10, 15 |
 | lane cells | locked plan 28,500 (estimate 24,000) | 28,433 after synthesis | 10 |
 | top cells | locked plan 34,000 (estimate 15,000) | 50,568 after synthesis, 45,678 without buffers and ties (the size check's count), under the ceiling of 51,000 | 13 |
 | lane utilization | 47% at the start, within 1.5 points | 47.43% at the floorplan | 04 |
@@ -30,14 +30,14 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 | SLVT share | at most 28% | lane 7.2% (final), top 22.5% after the tree (run 13's netlist, G3), whole unit 12.1% | 10, 13 |
 | static IR drop at the workload's power | lane 0.4%, top 2.0% | lane VDD 0.284%, VSS 0.338%; top VDD 2.10%, VSS 3.02% on run 12 (estimates on the SRAM power figures); early on run 15's placement VDD 2.14%, VSS 2.21% (vectorless, each lane one current source at its centre, an estimate) | 10, 12, 15 |
 | static IR drop at 1.25 times | 0.5% lane, 2.5% top, 3% summed | lane VDD 0.36%, VSS 0.42% (estimate); top not measured on a routed run | 10 |
-| DRC, LVS, routing, antennas | no error | lane passes; top not routed at this commit (run 12, on the old RTL, had 3,949 routing violations) | 10, 13 |
+| DRC, LVS, routing, antennas | no error | lane passes; top not routed at this commit: run 15's router left 25,280 violations after its second iteration and did not finish (run 12, on the old RTL, ended with 3,949) | 10, 15 |
 | results a cycle, dense unions of 1, 2, 8, 512 windows | at least 3.98 | 3.9914 | bench `test=workload` |
 | results a cycle, intersection at the full feed | at least 3.98 | 3.9844 | bench `test=intersect_rate` |
 | mask read to first result | at most 13 cycles | 12 | `tests/latency_tb.sv` |
 | coverage, lines and branches | 90% | top 99.06% and 98.54% | `signoff --only coverage` |
 | mutants caught, all / control | 85% / 70% | lane 26 of 30 and 18 of 20; top 30 of 30 and 18 of 20 | `signoff --only mutants` |
 | memory BIST on all 42 macros | passes, and fails on an injected fault | passes on RTL (`test=bist`), and `test=bist_stuck` flags exactly the six faulted macros; on final netlists only for run 12 | bench, 12 |
-| scan chains | at most 1,000 flops, one domain each | lane 8 chains of 609 to 616 flops; the top has 16 chains for its 12,498 flops (about 830 a chain); `make scan-shift` passed on run 12's netlists, not run on run 13 | 12, 13 |
+| scan chains | at most 1,000 flops, one domain each | lane 8 chains of 609 to 616 flops; the top has 16 chains for its 12,498 flops (about 830 a chain); `make scan-shift` passed on run 12's netlists, not run since | 12 |
 | no control output unknown after reset | none | none (four-state Icarus, unit and lane; the dispatcher in Yosys's elaborated form) | `make four-state` |
 
 ## Open items
