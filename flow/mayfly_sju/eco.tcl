@@ -17,7 +17,7 @@ if {$step eq "extract"} {
   exit
 }
 
-# hold repair on the routed top, timed on its extracted wires at SS and FF
+# slew, load, setup and hold repair on the routed top, timed on its extracted wires at SS and FF
 open_top_stage $build_dir/7_2_detail_route.odb $repair_corners $sdc_func
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -31,10 +31,15 @@ set locations [dict create]
 foreach inst [[block] getInsts] {
   dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-# Hold repair alone, as on the lane: on the congested top every repeater of a slew or setup pass sent the router
-# back over its nets, and those passes did not finish at global route (runs 13 to 15); the setup misses left are
-# the RTL's, not an ECO's.
+# Slew, load and setup repair come before hold, timed on the extracted wires. Their parasitics come from the
+# SPEF and, for the nets that a repair changes, from nothing until the reroute (EST-0027); no estimate is asked
+# for, since each estimate on the route sent the router back over its dirty nets and the passes at global route
+# did not finish (runs 13 to 15). Run 15's global route left slews up to 1,043 ps where its detours lengthened a
+# net behind a small driver (u_merge's INVx1 into the east crossing's launch buffer, 63.8 fF). On run 15's global
+# route, timed on a placement estimate written as SPEF, these passes took 3 minutes on four threads.
 global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $grt_repair_iterations
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 unset_dont_use [get_lib_cells $hold_cells]
 # as at the tree and at global route, hold buffers keep off paths whose setup they would break
