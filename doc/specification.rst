@@ -441,7 +441,7 @@ Areas come from the synthesized netlists, with every flop counted as a scan flop
 
 The lane's die adds 1.08 um on each side to its core (177.77 x 103.14 um). Along the top's width, the west port strip (8.05 um), a routing corridor (5.02 um), a lane, a spine corridor (5.02 um), the spine (60.75 um), a spine corridor (5.02 um), a lane, a routing corridor (5.02 um) and the east port strip (6.05 um) give 450.47 um. Along its height, the south margin (16.13 um), a lane, the channel (11.87 um), a lane and the north margin (16.01 um) give 250.29 um. The die is 450.47 x 250.29 um (112,748 um2), 1.80 to 1, and the top starts at 51.9% in the spine and strips. The die's area is frozen, and at 52% the spine takes the width that the corridors gave up, so the aspect stays at 1.80: a die of 1.7 to 1 at that area is 7.5 um taller, which the margins would take as routing, and 12.7 um narrower, which the spine cannot give.
 
-The spine's memories stand in three rows: the descriptor table beside one staging memory at the die's south edge, and two staging memories back to back below and above an 80 um band about the channel, which is left to the merge.
+The spine's memories stand in three rows: the descriptor table beside one staging memory at the die's south edge, two staging memories back to back below an 80 um band about the channel, which is left to the merge, and two back to back at the die's north edge. A lane's pins run up its spine-facing edge, results from 5.6 to 47.4 um, operand B from 48.9 to 73.9 um and operand A from 74.9 to 100.0 um of its height, and a memory blocks M1 to M4, so the spine's wires to the pins at a memory's height pass over it on M6 or go round it. Above the band, the upper pair would stand at the north lanes' result and operand B pins; at the north edge it meets only the top 16 um of their operand A pins. The lower pair still spans the south lanes' results and operand B.
 
 Crossing plan
 ~~~~~~~~~~~~~

@@ -83,9 +83,12 @@ foreach {name x y orientation} [list \
 }
 
 # The spine's memories stand in three rows: the descriptor table beside one staging memory at the die's south
-# edge, then the other four back to back in two columns, one row below and one above the channel's height. The
-# band around the channel stays free for the merge, where the lanes' results and the east crossings meet.
-# Every memory's pins face outward, toward the logic between it and the lanes.
+# edge, two staging memories back to back below the channel's band, and two at the die's north edge. The band
+# around the channel stays free for the merge, where the lanes' results and the east crossings meet. The upper
+# pair stood above the band at the north lanes' result and operand B pins (137 to 205 um), and the spine's wires
+# to those pins went round it: at the north edge it meets only the top 16 um of their operand A pins, and the
+# placement's overflow fell from 150 to 53 (E3b, run 15's netlist). Every memory's pins face outward, toward the
+# logic between it and the lanes.
 set spine_center [expr {($spine_x0 + $spine_x1) / 2}]
 set staging_master [[ord::get_db] findMaster $staging_macro]
 set descriptor_master [[ord::get_db] findMaster $descriptor_macro]
@@ -111,7 +114,7 @@ set east_column_x [snap_up [expr {$spine_center + $macro_halo}] $site_width]
 set channel_center [expr {($south_lane_y + $lane_height + $north_lane_y) / 2}]
 set bottom_top [expr {$row_y + max($staging_height, [um [$descriptor_master getHeight]]) + 2 * $macro_halo}]
 set rows [list [snap_down [expr {$channel_center - $merge_band / 2 - $staging_height}] $pin_grid] \
-  [snap_up [expr {$channel_center + $merge_band / 2}] $pin_grid]]
+  [snap_down [expr {$die_height - $row_height - 2 * $macro_halo - $staging_height}] $pin_grid]]
 if {[lindex $rows 0] < $bottom_top} {
   error "floorplan: the merge band of $merge_band um leaves no room for the middle memory row"
 }
@@ -124,9 +127,6 @@ foreach {inst x y orientation} $placements {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   set macro_top [expr {max($macro_top, [um [[$inst getBBox] yMax]])}]
-}
-if {$macro_top > $north_lane_y} {
-  puts "floorplan: WARNING the spine's memories reach [format %.1f $macro_top] um, above the channel ([format %.1f $north_lane_y] um)"
 }
 
 # Channels and margins of both lane columns carry routing only.
