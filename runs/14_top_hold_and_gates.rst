@@ -117,7 +117,7 @@ Detailed routing of run 15 started on the fourth attempt's database and did not 
    [INFO DRT-0199]   Number of violations = 70779.
    [INFO DRT-0267] cpu time = 02:26:27, elapsed time = 00:19:30, memory = 25794.68 (MB), peak = 28170.63 (MB)
 
-The second iteration left 25,280 violations after 21.8 minutes (run 12's: 10,050 after 13.8). The third left 22,805. The router was in its fourth iteration when this pass ended, and the stop ends it, so no routed database of run 15 is kept. At this rate the spine's violations, not the run's length, decide whether it converges: the next run needs the spine's middle relieved first (fewer crossings of it, or more room), and the clock gates' enables registered in the RTL.
+The second iteration left 25,280 violations after 21.8 minutes (run 12's: 10,050 after 13.8). The third left 22,805. The router was in its fourth iteration when this pass ended, and the stop ends it, so no routed database of run 15 is kept. The next pass ran it again to its fifteenth iteration (``15_top_detail_route.rst``). At this rate the spine's violations, not the run's length, decide whether it converges: the next run needs the spine's middle relieved first (fewer crossings of it, or more room), and the clock gates' enables registered in the RTL.
 
 What was not run
 ----------------

@@ -218,11 +218,31 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - ``14_top_hold_and_gates.rst``
    * - 15
      - top, run 14 with the clock gates split by place
-     - detailed routing, first iteration (not finished)
+     - detailed routing, stopped in its fifteenth iteration
      - -142.1 ps (after the tree)
      - -53,804 ps
      - -3.8 ps (``func``)
      - 43
-     - 70,779 (router, first iteration)
+     - 2,000 (router, after 14 iterations)
      - die 450.47 x 250.29 um
-     - ``14_top_hold_and_gates.rst``
+     - ``14_top_hold_and_gates.rst``, ``15_top_detail_route.rst``
+   * - E3
+     - top, run 15's netlist, the four staging memories at the north end
+     - placement, ten-iteration global route
+     - -141.6 ps (route, no repair, ideal clocks)
+     - -14,395 ps
+     - 0
+     - 326
+     - not run
+     - die 450.47 x 250.29 um
+     - ``15_top_detail_route.rst``
+   * - E3b
+     - top, run 15's netlist, the upper staging pair at the north edge (this commit's floorplan)
+     - global route (stopped in its repair)
+     - -70.7 ps (after the tree); -336.2 ps (global route, before repair)
+     - -15,732 ps (after the tree)
+     - -2.5 ps (``func``)
+     - 53 (placement), 54 (global route)
+     - not run
+     - die 450.47 x 250.29 um
+     - ``15_top_detail_route.rst``

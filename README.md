@@ -9,7 +9,7 @@ The top of run 15 after its clock tree: the four lanes in two columns (east colu
 **Status.** The lane is signed off; the top is not.
 
 - **Lane.** `signoff run signoff/mayfly_lane.toml --record` gives SIGNOFF PASS with 28 checks at commit `69b2538`, whose lane inputs this commit leaves unchanged, on run 10's layout, which the intake change leaves unchanged (the lane's netlist has the same md5), with the new bench and its mutants (`runs/signoff.csv`). `--release` gives SIGNOFF PASS with 29 checks, the record check included.
-- **Top.** Runs 14 and 15 follow run 13 on the same RTL (`runs/14_top_hold_and_gates.rst`). Run 15, with hold repair kept off setup-critical paths, per-layer global-route adjustments and each clock gate split into copies of at most 24 registers, reaches detailed routing, which it did not finish in this pass (70,779 violations after the router's first iteration and 25,280 after its second, against 25,371 and 10,050 on run 12). Its listed misses are in `signoff/pending`: setup at SS on the clock gates' enables, which the RTL decides in the cycle that consumes a beat (-142.1 ps after the tree), and the congested spine: 43 of overflow after global route, 175 after the repair's reroute, in the merge band.
+- **Top.** Runs 14 and 15 follow run 13 on the same RTL (`runs/14_top_hold_and_gates.rst`, `runs/15_top_detail_route.rst`). Run 15, with hold repair kept off setup-critical paths, per-layer global-route adjustments and each clock gate split into copies of at most 24 registers, reaches detailed routing, which falls to 2,000 violations in fourteen iterations (three hours on eight threads) and was stopped there, 4% an iteration at 18 minutes, with no routed database. Its global route's overflow stands under and over the spine's memory rows, which stood at the lanes' result and operand B pins. The flow of this commit moves the upper memory pair to the die's north edge (E3b, on run 15's netlist): overflow at placement 150 to 53, setup after the tree -142.1 to -70.7 ps, hold buffers at the tree 5,697 to 3, and setup at global route before repair -779.6 to -336.2 ps; E3b's repair at global route stalled in the router, and it was not routed. The ECO stage now repairs slew, load and setup on the extracted wires before hold. The listed misses are in `signoff/pending`.
 - **Function.** Every bench run passes, including the intake's; the intersection at the full feed gives 3.9844 results a cycle against 3.98 and the workload 3.9914.
 
 RTL freeze was declared at `aed0971`; the changes after it, each with its reason, are listed under Freeze below. Figures name their runs; figures that rest on the typical-only SRAM views or on the SRAM power estimates are estimates.
@@ -18,8 +18,8 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 888.9 ps | lane met at sign-off (+2.3 ps at SS); top -142.1 ps at SS after the tree on the clock gates' enables, and -527.9 ps at the end of the global-route stage on the route's detours to the egress slices and the east lanes' operand inputs (the RTL decides them in the cycle that consumes a beat); not signed off | lane 10, top 15 |
-| hold at SS and FF, every mode | no violation | lane met (+3.7 ps at FF, an estimate on the typical-only memory views); top -3.8 ps in `func` after the tree's repair (5,697 hold buffers, placement parasitics), not signed off | 10, 15 |
+| core clock | 888.9 ps | lane met at sign-off (+2.3 ps at SS); top -142.1 ps at SS after the tree on the clock gates' enables (the RTL decides them in the cycle that consumes a beat), and -527.9 ps at the end of the global-route stage on the route's detours to the egress slices and the east lanes' operand inputs; this commit's floorplan -70.7 ps after the tree (E3b); not signed off | lane 10, top 15, E3b |
+| hold at SS and FF, every mode | no violation | lane met (+3.7 ps at FF, an estimate on the typical-only memory views); top -3.8 ps in `func` after the tree's repair (5,697 hold buffers, placement parasitics), and -2.5 ps with 3 hold buffers on this commit's floorplan (E3b); not signed off | 10, 15, E3b |
 | clock slew at TT, port-register skew | 60 ps, 44.4 ps | lane 56.3 ps and 29.6 ps; top not measured on a routed run (the strips 696.1 and 704.6 ps at SS at the tree of run 15, an estimate) | 10, 15 |
 | lane cells | locked plan 28,500 (estimate 24,000) | 28,433 after synthesis | 10 |
 | top cells | locked plan 34,000 (estimate 15,000) | 50,568 after synthesis, 45,678 without buffers and ties (the size check's count), under the ceiling of 51,000 | 13 |
@@ -30,7 +30,7 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 | SLVT share | at most 28% | lane 7.2% (final), top 22.5% after the tree (run 13's netlist, G3), whole unit 12.1% | 10, 13 |
 | static IR drop at the workload's power | lane 0.4%, top 2.0% | lane VDD 0.284%, VSS 0.338%; top VDD 2.10%, VSS 3.02% on run 12 (estimates on the SRAM power figures); early on run 15's placement VDD 2.14%, VSS 2.21% (vectorless, each lane one current source at its centre, an estimate) | 10, 12, 15 |
 | static IR drop at 1.25 times | 0.5% lane, 2.5% top, 3% summed | lane VDD 0.36%, VSS 0.42% (estimate); top not measured on a routed run | 10 |
-| DRC, LVS, routing, antennas | no error | lane passes; top not routed at this commit: run 15's router left 25,280 violations after its second iteration and did not finish (run 12, on the old RTL, ended with 3,949) | 10, 15 |
+| DRC, LVS, routing, antennas | no error | lane passes; top not routed at this commit: run 15's router fell to 2,000 violations in fourteen iterations and was stopped (run 12, on the old RTL, ended with 3,949 after four) | 10, 15 |
 | results a cycle, dense unions of 1, 2, 8, 512 windows | at least 3.98 | 3.9914 | bench `test=workload` |
 | results a cycle, intersection at the full feed | at least 3.98 | 3.9844 | bench `test=intersect_rate` |
 | mask read to first result | at most 13 cycles | 12 | `tests/latency_tb.sv` |
@@ -42,9 +42,10 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 
 ## Open items
 
-- The top of this commit is not signed off. Run 15 reaches detailed routing and does not finish it in this pass; its sign-off, flat timing, scaled IR, scan shift and gate-level BIST are not run, and their last results are run 12's on the old RTL.
+- The top of this commit is not signed off. Run 15's detailed routing was stopped at 2,000 violations after fourteen iterations, converging by 4% an iteration; its sign-off, flat timing, scaled IR, scan shift and gate-level BIST are not run, and their last results are run 12's on the old RTL. This commit's floorplan (E3b) has not been routed.
 - Setup misses at SS on the enables of the feeds' and transfer queues' clock gates: -142.1 ps after the tree with the gates split by place, from -194.4 ps unsplit. The enable cone (the job queue's pointer or `segment_open`, the job start, the segment open, the transfer write and the beat pop, 690 ps at SS) is decided in the cycle that consumes the beat, and the gates' clock pins stand 100 to 200 ps ahead of the registers that launch it. Closing it needs a registered enable, an RTL change after freeze.
-- Global route leaves 43 of overflow in the merge band (x 220 to 250 um, y 130 to 170 um), mostly on M6, and 175 after the repair's incremental reroute; the route's detours there cost the egress slices' and the east lanes' inputs up to 528 ps, and the router's first iteration leaves 70,779 violations. The spine needs fewer crossings of its middle or more room for them.
+- Global route leaves 43 of overflow on run 15 (175 after the repair's incremental reroute) under and over the memory rows, mostly on M6, and the route's detours cost the egress slices' and the east lanes' inputs up to 528 ps. On this commit's floorplan (E3b) the overflow is 54 at global route, at the east channel's mouth and beside the lower memory row. Over the spine M6 carries long wires only between the M8 straps, where the M5-to-M8 stacks stand as columns of pads; after the router's fourth iteration M6 held 3,151 of 8,014 violations.
+- Timing repair on the global route's parasitics stalls on a congested route: every change sends the router back over its dirty nets (slew repair in runs 13 and 14, setup repair in E3b). The ECO stage repairs on extracted wires without estimates; that stage has run only on a placement estimate of run 15's global route (3 minutes, setup -153.5 to -128.5 ps).
 - The aspect stays at 1.80: at the frozen area and 52% utilization the spine takes the width that the corridors gave up.
 - One-window segments leave the lane's mask-ring memory without functional traffic, and they slow sparse intersections with one common element a window from about 1.0 to 0.62 results a cycle (design review I4). Four lane mutants are equivalent at the top for that reason.
 
