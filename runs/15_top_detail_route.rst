@@ -75,7 +75,7 @@ The route was stopped in its fifteenth iteration, 3 hours 2 minutes in (01:26): 
 The ECO stage's repairs
 -----------------------
 
-Run 15's global route left slews up to 1,043 ps where its detours lengthened a net behind a small driver: ``u_merge/_5036_`` (INVx1) drives 63.8 fF to the east crossing's launch buffer, which then takes 642 ps, and that is the stage's worst path (-527.9 ps into ``u_egress/g_data[4].u_slice``). The ECO stage of this commit (``flow/mayfly_sju/eco.tcl``) therefore repairs slew and load, then setup (bounded at 300 moves, as at global route), then hold, all on the extracted wires, before it reroutes what changed. No parasitic estimate is asked for, so the router is not sent back over dirty nets as at global route (the nets that a repair changes have no parasitics until the reroute, EST-0027).
+Run 15's global route left slews up to 1,043 ps where its detours lengthened a net behind a small driver: ``u_merge/_5036_`` (INVx1) drives 63.8 fF to the east crossing's launch buffer, which then takes 642 ps, and that is the stage's worst path (-527.9 ps into ``u_egress/g_data[4].u_slice``). The ECO stage of this commit (``flow/mayfly_sju/eco.tcl``) therefore repairs slew and load, then setup (bounded at 300 moves, as it was at global route), then hold, all on the extracted wires, before it reroutes what changed. No parasitic estimate is asked for, so the router is not sent back over dirty nets as at global route (the nets that a repair changes have no parasitics until the reroute, EST-0027).
 
 The passes were tried on run 15's global-route database, timed on a placement estimate written as SPEF (``estimate_parasitics -placement -spef_file``), four threads:
 

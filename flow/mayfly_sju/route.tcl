@@ -33,18 +33,15 @@ if {$step eq "global"} {
   global_route_stage 7_1_global_route $route_adjustment $route_iterations $route_allow_congestion 0
   # Slew and load repair reads placement estimates: on the global route's parasitics every repeater sent the
   # router back over its dirty nets (mazeRouteMSMD under ensureWireParasitic), and the first pass had not ended
-  # after 25 minutes in run 13 nor after 20 in run 14. Its changes are routed at once, and timing repair then
-  # reads the route. The router gives no parasitics while an incremental route is open (EST-0005, run 15).
+  # after 25 minutes in run 13 nor after 20 in run 14. Its changes are routed at once.
+  # Timing is repaired in the ECO stage on extracted wires, not here: setup repair on the route's parasitics
+  # stalled in the same loop on E3b (no progress line in 35 minutes), and where it ended (run 15, -779.6 to
+  # -312.6 ps) the incremental reroute took the gain back (-527.9 ps). Hold is repaired at the tree and in the ECO
+  # stage; a hold pass here made both worse on run 15 (-681.3 ps of setup and -151.9 ps of hold at the stage's
+  # end, against -527.9 and -91.9 ps without it).
   global_route -start_incremental
   estimate_parasitics -placement
   repair_design
-  global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $grt_repair_iterations
-  # Hold is repaired at the tree and again in the ECO stage on extracted wires. A hold pass here made both worse
-  # on the congested route: with it, run 15's stage ended at -681.3 ps of setup and -151.9 ps of hold, without it
-  # at -527.9 and -91.9 ps.
   detailed_placement -max_displacement {2000 400}
   global_route -end_incremental -allow_congestion -congestion_report_file [report_file 7_1_global_route.incremental_congestion.rpt]
   check_placement -verbose -report_file_name [report_file 7_1_global_route.placement.rpt]
