@@ -16,11 +16,11 @@ Release
    * - version
      - 1.0
    * - commit whose runs this release reports
-     - ``b4370b2`` for the top's run 15 (flow and RTL); the RTL is that of run 13 (``579d8c2``). This release's flow moves the upper memory pair to the north edge (E3b), which has reached global route on run 15's netlist and has not been routed
+     - ``b4370b2`` for the top's run 15 (flow and RTL); the RTL is that of run 13 (``579d8c2``). This release's flow moves the upper memory pair to the north edge and leaves timing repair to the ECO stage (run 16, on run 15's netlist), and has not been routed
    * - lane run
      - run 10 after its hold ECO (layout); its sign-off repeated on this release's bench and RTL (run 13 in ``runs/signoff.csv``)
    * - top run
-     - run 15, to the fourteenth iteration of detailed routing (2,000 violations, stopped); E3b to global route
+     - run 15, to the fourteenth iteration of detailed routing (2,000 violations, stopped); run 16, this release's floorplan and flow, to the first iteration of detailed routing (61,027 violations), cut off by a shutdown of the build machine
    * - hand-off package
      - not built for this release: ``make handoff`` needs the top's final database
 
@@ -75,7 +75,7 @@ Open items
 
 These are listed in ``signoff/pending`` with their figures:
 
-- Setup misses by 142.1 ps at SS after the tree (run 15; 70.7 ps on this release's floorplan, E3b) on the enables of the feeds' and transfer queues' clock gates, which the RTL decides in the cycle that consumes a beat; closing it needs a registered enable.
-- Global route leaves 43 of overflow under and over the memory rows (run 15), and 54 on this release's floorplan (E3b); run 15's router was stopped at 2,000 violations, converging by 4% an iteration.
+- Setup misses by 142.1 ps at SS after the tree (run 15; 70.7 ps on this release's floorplan, run 16) on the enables of the feeds' and transfer queues' clock gates, which the RTL decides in the cycle that consumes a beat; closing it needs a registered enable.
+- Global route leaves 43 of overflow under and over the memory rows (run 15), and 54 on this release's floorplan (run 16); run 15's router was stopped at 2,000 violations, converging by 4% an iteration.
 - The top's drop, last signed off on run 12, is 2.10% on ``VDD`` and 3.02% on ``VSS`` against 2.0%; the early estimate on run 15's placement is 2.14% and 2.21%.
 - Every timing figure rests on the SRAM macros' typical-only views, and every IR figure on the SRAM power estimates.

@@ -1,5 +1,5 @@
-Run 15 continued: detailed routing, the ECO stage's repairs and the upper memory pair (E3, E3b)
-================================================================================================
+Run 15 continued, and run 16: detailed routing, the ECO stage's repairs and the upper memory pair (E3, E3b)
+===========================================================================================================
 
 This pass ran run 15's detailed routing again from its global-route database (the fourth attempt's, see ``14_top_hold_and_gates.rst``), on the flow of commit ``b4370b2`` and eight threads, in the same build folder. Beside it, two floorplan experiments (E3, E3b) asked whether the spine's memory rows cause the merge band's overflow, and the ECO stage gained slew, load and setup repair, tried on run 15's global-route database.
 
@@ -155,6 +155,25 @@ E3b then went through the flow's tree and global-route stages (the flow of commi
 E3b's global-route stage was stopped in its setup repair at 01:40, 35 minutes after the route: the repair had printed no line past its first, and a stack of the process showed the same loop that stalled slew repair at global route in runs 13 and 14, now under setup repair (``rsz::RepairSetup::repairSetup_Legacy``, ``est::EstimateParasitics::updateParasitics``, ``grt::GlobalRouter::updateDirtyRoutes``, ``grt::FastRouteCore::mazeRouteMSMD``). Run 15's bounded repair ended in the same stage; E3b's starts from 2,502 violating endpoints. Timing repair on the route's parasitics thus stalls wherever the route is congested, and the ECO stage's repair on extracted wires (above) is the place for it.
 
 The tree arrives 33 ps earlier on E3b, and its hold repair found only small misses (3,648 endpoints inside the 5 ps margin, the worst -1.1 ps after three buffers), against run 15's 4,096 endpoints at up to -147.1 ps. Why the scan inputs' hold misses of run 15 do not arise on E3b is not diagnosed in this pass. E3b's overflow stands at the east channel's mouth (x 240 to 260 um, y 120 to 160 um, 23 of the report's 38) and beside the lower row (x 200 to 240 um, y 40 to 100 um, 14), on M6 (37) and M4 (9).
+
+Run 16: this commit's flow
+--------------------------
+
+Run 16 is E3b's floorplan on the flow that this commit commits, built with ``make sju-cts`` and then ``make build/mayfly_sju/7_2_detail_route.odb`` (``SJU_THREADS=8``) from run 15's netlist, whose synthesis stamp it shares. Its global-route stage no longer repairs timing on the route's parasitics (see above and ``flow/mayfly_sju/route.tcl``); it repairs slew and load on placement estimates, legalises and routes those changes, and leaves timing to the ECO stage on extracted wires.
+
+On eight threads its placement and tree equal E3b's on six, figure for figure (placement -2.9 ps; after the tree -70.7 ps of setup, -2.6 ps of hold, 3 hold buffers, 141 leaf delay buffers). The global route does not: 50 of overflow, 1,236,145 um of wire and -453.7 ps before repair, against E3b's 54, 1,236,824 um and -336.2 ps.
+
+.. code-block:: text
+
+   Total          5964002       1889390           31.68%             5 /  2 / 50
+   timing 7_1_global_route.before_repair: setup WNS -453.7 ps, TNS -74098.5 ps, hold WNS -26.9 ps
+   [INFO RSZ-0038] Inserted 8 buffers in 5 nets.
+   timing 7_1_global_route: setup WNS -472.6 ps, TNS -99860.4 ps, hold WNS -33.7 ps
+   7_1_global_route: 1310 s
+
+The stage took 22 minutes, against about 40 for run 15's. Its overflow after the reroute is 54 in 49 hot spots, at the east channel's mouth (x 240 to 280 um, y 120 to 180 um, 32) and beside the lower memory row (x 200 to 240 um, y 40 to 100 um, 21). Its worst paths run from ``u_dispatcher/rotation[0]``, whose QN drives 33.0 fF at 426 ps of slew on the route, into the transfer queues' entries (27 levels): a load that the placement estimate did not show, left to the ECO stage's slew repair. The early IR estimate on run 16's placement (``flow/mayfly_sju/ir.tcl``, vectorless, each lane one current source at its centre, 269.9 mW, an estimate) is VDD 2.10% and VSS 2.25%, against run 15's 2.14% and 2.21%.
+
+Its detailed route (``make build/mayfly_sju/7_2_detail_route.odb``, eight threads) started at 02:46 and ended its first iteration at 61,027 violations in 18.1 minutes, against run 15's 70,779 in 18.0. M6 held about 16,100 of them (6,556 spacing, 3,976 shorts, 5,585 end-of-line keep-outs), as on run 15. The build machine was shut down during the second iteration, which ended the run and lost its build folder; no routed database was written, and the first iteration's figures are the last of run 16.
 
 What was not run
 ----------------

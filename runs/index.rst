@@ -246,3 +246,13 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - not run
      - die 450.47 x 250.29 um
      - ``15_top_detail_route.rst``
+   * - 16
+     - top, E3b's floorplan on this commit's flow (no timing repair at global route)
+     - detailed route, first iteration (cut off by a machine shutdown)
+     - -70.7 ps (after the tree); -472.6 ps (end of global route)
+     - -15,732 ps (after the tree)
+     - -2.5 ps (``func``, after the tree)
+     - 50 (54 after the stage's reroute)
+     - 61,027 router violations after the first iteration
+     - die 450.47 x 250.29 um
+     - ``15_top_detail_route.rst``
