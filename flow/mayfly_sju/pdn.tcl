@@ -21,10 +21,13 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # The M5 to M8 stacks under the 2 um M8 straps would put 2 um tall pads on M6, which the deck allows 640 nm,
 # so their M6 is split into a pad for each cut. The pads grow to 54 nm squares for minimum area, hence the 86 nm
-# pitch. The default V7 array stands 34 nm apart and runs past the M7 of the V6 cuts, so it keeps a 78 nm pitch
-# and 25 rows, which leaves it 11 nm of M7 at both ends. On the 216 nm M5 straps one column keeps the pads
-# 32 nm clear of each other sideways.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -split_cuts {M6 0.086} -max_rows 25 -max_columns 1
+# pitch. The default V7 array stands 34 nm apart and runs past the M7 of the V6 cuts, so it keeps a 78 nm pitch.
+# On the 216 nm M5 straps one column keeps the pads 32 nm clear of each other sideways. A column of 25 pads
+# filled the strap's height and closed every M6 track under it at each M5 strap, 2.7 um apart, so that over the
+# spine M6 kept its long wires to the 1 um gaps between the M8 straps (run 15: 3,151 of 8,014 router violations on
+# M6 after the fourth iteration). The stacks keep $m5_m8_rows rows, centred, which leaves most of the M6 tracks
+# under the strap open.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -split_cuts {M6 0.086} -max_rows $m5_m8_rows -max_columns 1
 
 # Default via arrays between M8 and M9 stand closer than the deck allows.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}

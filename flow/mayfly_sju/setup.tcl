@@ -60,6 +60,10 @@ set strap_m5 {-width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3}
 set strap_m7 {-width 0.544 -spacing 0.456 -pitch 2.0 -offset 0.5}
 set strap_m8 {-width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.5}
 set strap_m9 {-width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.5}
+# Cuts in each M5 to M8 stack under an M8 strap, one column of pads on M6 (see pdn.tcl). At the platform's 11.8, 8.2 and
+# 8.2 ohm a cut of V5, V6 and V7, eight rows put 3.5 ohm in each stack, a few tenths of a millivolt at its share of
+# the spine's current, and close 12 of the 31 M6 tracks under the strap instead of all of them.
+set m5_m8_rows 8
 set bump_pitch 50.0
 set bump_pad 16.0
 
