@@ -1,0 +1,61 @@
+Run 17: the M5-to-M8 stacks leave M6 its tracks
+===============================================
+
+Run 17 is the flow of commit ``fc30b22``, built on eight threads from the committed files on a new build machine: ``make lane-final lane-abstract THREADS=8``, then ``make build/mayfly_sju/7_2_detail_route.odb SJU_THREADS=8 THREADS=8``. The lane was rebuilt from its sources first, since the machine's build folder was lost with run 16. Its only change from run 16 is the top's grid (``flow/mayfly_sju/pdn.tcl``, ``m5_m8_rows`` in ``flow/mayfly_sju/setup.tcl``).
+
+Diagnosis
+---------
+
+Runs 15 and 16 left their violations on M6 over the spine: after the router's fourth iteration of run 15, 3,151 of its 8,014 violations stood on M6, which carries 6% of the wire, and run 16's first iteration left about 16,100 of 61,027 there. Over the spine the memories block M1 to M4 and M6 is the only horizontal signal layer above them. Each M8 strap is 2 um wide, a VDD and a VSS strap in every 6 um, and where it crosses an M5 strap of its net, every 2.7 um, the grid stood a via stack from M5 to M8 whose M6 is split into one 54 nm pad a cut (M6.W.2, see the grid's comments). With 25 rows the pads fill the strap's height, so every M6 track under an M8 strap was closed at each M5 strap: M6 kept its long wires to the 1 um gaps between the straps, a third of its tracks.
+
+Change
+------
+
+The stacks keep eight rows of cuts, centred under the strap, which close 12 of the strap's 31 M6 tracks at each M5 strap instead of all of them. At the platform's 11.8, 8.2 and 8.2 ohm a cut of V5, V6 and V7 (its ``setRC.tcl``), eight cuts put about 3.5 ohm in a stack, against 1.1 with 25.
+
+The deck's rules on the new stacks were read on a 30 x 30 um window of the spine (x 200 to 230 um, y 100 to 130 um): the grid of ``3_pdn.odb`` streamed with ``scripts/stream_gds.sh``, the lanes and memories left out, the layers M5 to M8 cropped, and the platform's ``asap7.lydrc`` run by KLayout on the crop. This was an own run for diagnosis, not a sign-off check. With eight rows it reports no marker inside the window apart from the crop's cut edges and the V5.M6.AUX.2 and V7.M8.AUX.2 markers that every wide-strap via gives (1,862 and 920, against 5,290 and 2,886 with 25 rows, which also gave 22 V7.M7.EN.1 markers).
+
+Figures
+-------
+
+Placement and the tree equal run 16's figure for figure: placement -2.9 ps, after the tree -70.7 ps of setup and -2.6 ps of hold with 3 hold buffers, 355.1 ps to the lanes' clock pins and 718.5 ps at the latest register. The global route differs:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M6              929559        166902           17.95%             0 /  0 /  0
+   Total          6045943       1828038           30.24%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1179968 um
+   timing 7_1_global_route.before_repair: setup WNS -187.3 ps, TNS -43932.6 ps, hold WNS -18.7 ps
+   timing 7_1_global_route: setup WNS -194.3 ps, TNS -55562.7 ps, hold WNS -16.5 ps
+   7_1_global_route: 434 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 16 (25 rows)
+     - run 17 (8 rows)
+   * - global-route overflow
+     - 50, 54 after the stage's reroute
+     - 0, 0 after the stage's reroute
+   * - global-route wire
+     - 1,236,145 um
+     - 1,179,968 um
+   * - setup at the stage's end
+     - -472.6 ps
+     - -194.3 ps
+   * - global-route stage
+     - 1,310 s
+     - 434 s
+   * - router's first iteration
+     - 61,027 violations, 16,100 on M6, 18.1 min
+     - 33,984 violations, 3,463 on M6, 21.5 min
+   * - early IR, VDD and VSS (estimate)
+     - 2.10%, 2.25%
+     - 2.10%, 2.51%
+
+The worst paths at the stage's end run from the job queue's read pointer (``u_dispatcher/u_jobs/read_pointer[1]``, clocked at 694.5 ps) through 33 levels into the transfer queues' entries, clocked at 571.6 ps, and from the strips' delayed clock into the result gates' enables (-153.3 ps). 163 slew misses remain, the worst on the clock gates' test enables (458 ps against 320 ps), which the placement estimate does not show; the ECO stage repairs them on the extracted wires.
+
+The early IR estimate (``flow/mayfly_sju/ir.tcl`` on ``5_detail.odb``, vectorless, each lane one current source at its centre, 269.9 mW, an estimate) keeps VDD at 2.10% and raises VSS from 2.25% to 2.51%: the fewer cuts cost the ground rail 0.26 points. Both stood over the 2.0% target before the change; more stacks where the drop peaks, or more rows where M6 has room, is the next grid change, to be judged on the routed top.
+
