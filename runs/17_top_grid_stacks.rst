@@ -57,5 +57,5 @@ Placement and the tree equal run 16's figure for figure: placement -2.9 ps, afte
 
 The worst paths at the stage's end run from the job queue's read pointer (``u_dispatcher/u_jobs/read_pointer[1]``, clocked at 694.5 ps) through 33 levels into the transfer queues' entries, clocked at 571.6 ps, and from the strips' delayed clock into the result gates' enables (-153.3 ps). 163 slew misses remain, the worst on the clock gates' test enables (458 ps against 320 ps), which the placement estimate does not show; the ECO stage repairs them on the extracted wires.
 
-The early IR estimate (``flow/mayfly_sju/ir.tcl`` on ``5_detail.odb``, vectorless, each lane one current source at its centre, 269.9 mW, an estimate) keeps VDD at 2.10% and raises VSS from 2.25% to 2.51%: the fewer cuts cost the ground rail 0.26 points. Both stood over the 2.0% target before the change; more stacks where the drop peaks, or more rows where M6 has room, is the next grid change, to be judged on the routed top.
+The early IR estimate (``flow/mayfly_sju/ir.tcl`` on ``5_detail.odb``, vectorless, each lane one current source at its centre, 269.9 mW, an estimate) keeps VDD at 2.10% and raises VSS from 2.25% to 2.51%: the fewer cuts cost the ground rail 0.26 points. Both stood over the 2.0% target before the change. The ground rail's worst nodes (``reports/VSS.voltage.rpt``) are the staging memories at the die's north edge (``u_staging_ram3`` and ``u_staging_ram2``, 15.8 and 15.7 mV) and at its south edge (``u_staging_ram4``, 15.4 mV), and the input buffers along the south edge (14.9 mV); the supply rail's are the lanes' centres (13.3 mV, where the estimate puts each lane's whole current) and the lower staging pair (12.9 mV). The memories at the edges draw their current through the M5 straps from stacks that now carry eight cuts, at the end of the bump array. More cuts in the stacks over the edge memories, where M6 carries little through the die's edge, is the next grid change, to be judged on the routed top.
 
