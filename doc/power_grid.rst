@@ -121,7 +121,7 @@ Via stacks
      - M5 strap
      - as in the lane
 
-The flow of this commit changes three rows of the table, which describes run 12, and no routed top has them yet: the M5 straps are 0.216 um wide (run 13); the M5-to-M8 stacks split their M6 into a 54 nm pad for each cut, one column of 25 (run 13); and the M7 straps over the lanes stand 2.0 um apart, 0.456 um from the other rail, about 89 a rail over each lane (run 14), against run 13's early VSS peak at the lanes' centres. The M5-to-M8 stacks in the table are those of run 12, whose 2 um M6 pads under the M8 straps break the deck's 640 nm width limit on M6. The M6 to M7 arrays keep a 78 nm cut pitch, because the default arrays place V6 cuts 34 nm apart where the deck wants 45 nm. The M8 to M9 arrays keep 114 nm for the same reason.
+The flow of this commit changes three rows of the table, which describes run 12: the M5 straps are 0.216 um wide (run 13); the M5-to-M8 stacks split their M6 into a 54 nm pad for each cut (run 13), one column of eight cuts centred under the M8 strap, not 25, so that M6 keeps 19 of the strap's 31 tracks at each M5 strap (run 17); and the M7 straps over the lanes stand 2.0 um apart, 0.456 um from the other rail, about 89 a rail over each lane (run 14), against run 13's early VSS peak at the lanes' centres. The M5-to-M8 stacks in the table are those of run 12, whose 2 um M6 pads under the M8 straps break the deck's 640 nm width limit on M6. The M6 to M7 arrays keep a 78 nm cut pitch, because the default arrays place V6 cuts 34 nm apart where the deck wants 45 nm. The M8 to M9 arrays keep 114 nm for the same reason.
 
 Where the lane meets the top
 ----------------------------
