@@ -59,3 +59,67 @@ The worst paths at the stage's end run from the job queue's read pointer (``u_di
 
 The early IR estimate (``flow/mayfly_sju/ir.tcl`` on ``5_detail.odb``, vectorless, each lane one current source at its centre, 269.9 mW, an estimate) keeps VDD at 2.10% and raises VSS from 2.25% to 2.51%: the fewer cuts cost the ground rail 0.26 points. Both stood over the 2.0% target before the change. The ground rail's worst nodes (``reports/VSS.voltage.rpt``) are the staging memories at the die's north edge (``u_staging_ram3`` and ``u_staging_ram2``, 15.8 and 15.7 mV) and at its south edge (``u_staging_ram4``, 15.4 mV), and the input buffers along the south edge (14.9 mV); the supply rail's are the lanes' centres (13.3 mV, where the estimate puts each lane's whole current) and the lower staging pair (12.9 mV). The memories at the edges draw their current through the M5 straps from stacks that now carry eight cuts, at the end of the bump array. More cuts in the stacks over the edge memories, where M6 carries little through the die's edge, is the next grid change, to be judged on the routed top.
 
+Detailed routing
+----------------
+
+The router reached zero violations in its 31st iteration (iteration 30), 7,447 s for the stage on eight threads, with 1,067,495 um of wire; its peak memory was 41.5 GB, in the last iterations. Run 15, with 25-cut stacks, stood at 2,000 after fourteen iterations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - run 17 violations
+     - minutes
+     - run 15 violations
+   * - 0
+     - 33,984
+     - 21.6
+     - 70,779
+   * - 1
+     - 10,706
+     - 24.7
+     - 25,280
+   * - 2
+     - 9,109
+     - 18.1
+     - 22,805
+   * - 3
+     - 1,210
+     - 11.8
+     - 8,014
+   * - 4
+     - 390
+     - 5.8
+     - 5,575
+   * - 5
+     - 183
+     - 2.0
+     - 4,665
+   * - 8
+     - 121
+     - 1.3
+     - 3,205
+   * - 12
+     - 85
+     - 0.6
+     - 2,089
+   * - 13
+     - 24
+     - 14.6
+     - 2,000
+   * - 20
+     - 20
+     - 0.2
+     - not reached
+   * - 28
+     - 1
+     - 2.1
+     - not reached
+   * - 30
+     - 0
+     - 0.0
+     - not reached
+
+From iteration 11 the last violations were short and spacing errors on M4 and M6 (85 at iteration 12: 59 on M4, 16 on M6, 5 on M3, 5 on M5), which the later iterations' wider search cleared.
+
+The stage's own timing report (``report_stage_timing`` after the route, ``func``, on the flow's parasitic estimate, not on extracted wires) reads setup -62.3 ps, TNS -220.4 ps, and hold -67.4 ps; its worst setup paths run from the result port's ``m_r_tready`` into the egress's count and ready registers (-62.3 ps), and the core-clock paths keep +62.4 ps. The ECO stage times the extracted wires.

@@ -258,11 +258,11 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - ``15_top_detail_route.rst``
    * - 17
      - top, run 16's flow with eight cuts in each M5-to-M8 stack
-     - detailed route
+     - detailed route, 0 violations
      - -70.7 ps (after the tree); -194.3 ps (end of global route)
      - -15,727 ps (after the tree); -55,563 ps (end of global route)
      - -2.5 ps (``func``, after the tree)
      - 0
-     - 33,984 router violations after the first iteration
+     - router 0 (33,984 after the first iteration)
      - die 450.47 x 250.29 um
      - ``17_top_grid_stacks.rst``
