@@ -123,3 +123,30 @@ The router reached zero violations in its 31st iteration (iteration 30), 7,447 s
 From iteration 11 the last violations were short and spacing errors on M4 and M6 (85 at iteration 12: 59 on M4, 16 on M6, 5 on M3, 5 on M5), which the later iterations' wider search cleared.
 
 The stage's own timing report (``report_stage_timing`` after the route, ``func``, on the flow's parasitic estimate, not on extracted wires) reads setup -62.3 ps, TNS -220.4 ps, and hold -67.4 ps; its worst setup paths run from the result port's ``m_r_tready`` into the egress's count and ready registers (-62.3 ps), and the core-clock paths keep +62.4 ps. The ECO stage times the extracted wires.
+
+ECO stage
+---------
+
+The ECO stage (``flow/mayfly_sju/eco.tcl``) extracts the routed top in a session of its own (``rcx_patterns.rules`` at SS) and times it at SS and FF on that SPEF. On the extracted wires the route reads worse than the route stage's estimate: setup -231.3 ps, TNS -72,874 ps and hold -18.9 ps before repair, with 704 slew and 6 capacitance misses. The worst paths are those of the global route, from the job queue's read pointer through 33 levels into the transfer queues' entries.
+
+.. code-block:: text
+
+   timing 7_3_eco.before_repair: setup WNS -231.3 ps, TNS -72873.6 ps, hold WNS -18.9 ps
+   [INFO RSZ-0034] Found 205 slew violations.
+   [INFO RSZ-0036] Found 9 capacitance violations.
+   [INFO RSZ-0039] Resized 58 instances.
+   [INFO RSZ-0038] Inserted 179 buffers in 214 nets.
+       final |  0 |  974 |  0 |  11 |  63 |  +0.0% |  -56.053 |  -252327.8 |  -4916.3 |  359 | u_dispatcher/u_feed_a/slot\[2\].u_gate/u_icg_split_18/ENA
+   [INFO RSZ-0051] Resized 974 instances: 213 up, 0 up match, 0 down, 761 VT
+       final |  0 |  0 |  0 |  +0.1% | -24.227 | -69.932 | u_egress/count[0]$_SDFF_PN0_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Slew and load repair (on the SPEF, with no estimate for the nets it changes) took 179 buffers; setup repair then took the worst slack from -231.3 to -56.1 ps in 2,272 moves, mostly swaps to a faster threshold voltage, and left 359 endpoints, the worst on the feeds' clock-gate enables, which the RTL decides in the cycle that consumes a beat (see ``signoff/pending``). Its buffering (``makeBufferedNet``) failed on the nets without parasitics, as EST-0027 warns. Hold repair added no buffer: its last 24.2 ps stand on the egress's count and ready registers behind ``m_r_tready``, whose setup also misses, so that a hold buffer there would deepen the setup miss (the port's budget leaves the unit 311 ps after the input's 578 ps at SS, and its minimum input delay is 0).
+
+The first ECO route stopped in its first iteration:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_dispatcher/u_queues_a/queue\[1\].u_queue/bank\[1\].head\[164\]$_DFF_P_/SE does not have access point
+
+The flop was not changed; its neighbours were, and the old wires of its untouched scan-enable net left its pin no access point. The stage now also removes the wires of every net on a standard cell within 1 um of a new, resized or moved cell (24,919 nets more, 31,478 in all), and routes them again.
