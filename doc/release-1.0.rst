@@ -16,11 +16,11 @@ Release
    * - version
      - 1.0
    * - commit whose runs this release reports
-     - ``b4370b2`` for the top's run 15 (flow and RTL); the RTL is that of run 13 (``579d8c2``). This release's flow moves the upper memory pair to the north edge and leaves timing repair to the ECO stage (run 16, on run 15's netlist), and has not been routed
+     - ``fc30b22`` for the top's run 17 (flow to detailed routing; the ECO stage's wider reroute comes after it); the RTL is that of run 13 (``579d8c2``)
    * - lane run
      - run 10 after its hold ECO (layout); its sign-off repeated on this release's bench and RTL (run 13 in ``runs/signoff.csv``)
    * - top run
-     - run 15, to the fourteenth iteration of detailed routing (2,000 violations, stopped); run 16, this release's floorplan and flow, to the first iteration of detailed routing (61,027 violations), cut off by a shutdown of the build machine
+     - run 17, routed to zero router violations; its ECO stage's reroute had not finished, so it has no final database, GDS or sign-off run (runs 15 and 16, with 25-cut grid stacks, did not finish detailed routing)
    * - hand-off package
      - not built for this release: ``make handoff`` needs the top's final database
 
@@ -75,7 +75,7 @@ Open items
 
 These are listed in ``signoff/pending`` with their figures:
 
-- Setup misses by 142.1 ps at SS after the tree (run 15; 70.7 ps on this release's floorplan, run 16) on the enables of the feeds' and transfer queues' clock gates, which the RTL decides in the cycle that consumes a beat; closing it needs a registered enable.
-- Global route leaves 43 of overflow under and over the memory rows (run 15), and 54 on this release's floorplan (run 16); run 15's router was stopped at 2,000 violations, converging by 4% an iteration.
-- The top's drop, last signed off on run 12, is 2.10% on ``VDD`` and 3.02% on ``VSS`` against 2.0%; the early estimate on run 15's placement is 2.14% and 2.21%.
+- Setup misses by 56.1 ps at SS on the routed top's extracted wires after the ECO stage's repair (run 17; 231.3 ps before it), on the enables of the feeds' clock gates, which the RTL decides in the cycle that consumes a beat, and on the transfer queues' entries; closing the first needs a registered enable. Hold misses by 24.2 ps behind ``m_r_tready``.
+- The top is routed with zero router violations (run 17) and has no final database: the ECO stage's reroute had not finished at this release's commit, and sign-off has not judged the top.
+- The top's drop, last signed off on run 12, is 2.10% on ``VDD`` and 3.02% on ``VSS`` against 2.0%; the early estimate on run 17's placement is 2.10% and 2.51%, the eight-cut grid stacks costing the ground rail 0.26 points.
 - Every timing figure rests on the SRAM macros' typical-only views, and every IR figure on the SRAM power estimates.

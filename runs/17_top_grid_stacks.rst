@@ -13,7 +13,7 @@ Change
 
 The stacks keep eight rows of cuts, centred under the strap, which close 12 of the strap's 31 M6 tracks at each M5 strap instead of all of them. At the platform's 11.8, 8.2 and 8.2 ohm a cut of V5, V6 and V7 (its ``setRC.tcl``), eight cuts put about 3.5 ohm in a stack, against 1.1 with 25.
 
-The deck's rules on the new stacks were read on a 30 x 30 um window of the spine (x 200 to 230 um, y 100 to 130 um): the grid of ``3_pdn.odb`` streamed with ``scripts/stream_gds.sh``, the lanes and memories left out, the layers M5 to M8 cropped, and the platform's ``asap7.lydrc`` run by KLayout on the crop. This was an own run for diagnosis, not a sign-off check. With eight rows it reports no marker inside the window apart from the crop's cut edges and the V5.M6.AUX.2 and V7.M8.AUX.2 markers that every wide-strap via gives (1,862 and 920, against 5,290 and 2,886 with 25 rows, which also gave 22 V7.M7.EN.1 markers).
+The deck's rules on the new stacks were read on a 30 x 30 um window of the spine (x 200 to 230 um, y 100 to 130 um): the grid of ``3_pdn.odb`` streamed with ``scripts/stream_gds.sh``, the lanes and memories left out, the layers M5 to M8 cropped, and the platform's ``asap7.lydrc`` run by KLayout on the crop. This was an own run for diagnosis, not a sign-off check. With eight rows it reports no marker inside the window apart from the crop's cut edges and the V5.M6.AUX.2 and V7.M8.AUX.2 markers of the stacks' vias, which the 25-cut stacks gave as well (1,862 and 920, against 5,290 and 2,886 with 25 rows, which also gave 22 V7.M7.EN.1 markers).
 
 Figures
 -------
@@ -150,3 +150,10 @@ The first ECO route stopped in its first iteration:
    [ERROR DRT-1231] Pin u_dispatcher/u_queues_a/queue\[1\].u_queue/bank\[1\].head\[164\]$_DFF_P_/SE does not have access point
 
 The flop was not changed; its neighbours were, and the old wires of its untouched scan-enable net left its pin no access point. The stage now also removes the wires of every net on a standard cell within 1 um of a new, resized or moved cell (24,919 nets more, 31,478 in all), and routes them again.
+
+The second ECO run repeated the repairs figure for figure, passed the point where the first had stopped, and was in its reroute's first iteration at this commit (17,219 violations at 30% of it, after 4.8 minutes), with about a third of the top's nets to route again. Its end, the final database, the GDS and the sign-off run of run 17 are not part of this record.
+
+What was not run
+----------------
+
+Sign-off (``signoff run signoff/mayfly_sju.toml``), flat timing, the scaled IR, scan shift and gate-level BIST were not run on run 17, since it has no final database at this commit. The grid's rule check was an own run on one window, not the deck on the whole top.

@@ -61,6 +61,61 @@ foreach inst [[block] getInsts] {
     }
   }
 }
+# Run 17's ECO route stopped in its first iteration with DRT-1231 on a flop's scan enable pin beside the moved
+# cells, whose net kept its old wire: the old wires of untouched neighbours can leave a pin no access point. The
+# nets of every cell within eco_neighbour_margin (um) of a new, resized or moved cell lose their wires too.
+set eco_neighbour_margin 1.0
+set margin [expr {round($eco_neighbour_margin * [[block] getDbUnitsPerMicron])}]
+set bin [expr {10 * [[block] getDbUnitsPerMicron]}]
+set changed_boxes [dict create]
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $locations $name] && [dict get $locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  # binned by the neighbours' centres, which lie within 3 um of their edges
+  set reach [expr {3 * [[block] getDbUnitsPerMicron]}]
+  for {set bx [expr {($x0 - $reach) / $bin}]} {$bx <= ($x1 + $reach) / $bin} {incr bx} {
+    for {set by [expr {($y0 - $reach) / $bin}]} {$by <= ($y1 + $reach) / $bin} {incr by} {
+      dict lappend changed_boxes "$bx,$by" [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+set neighbours 0
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set key "[expr {(([$box xMin] + [$box xMax]) / 2) / $bin}],[expr {(([$box yMin] + [$box yMax]) / 2) / $bin}]"
+  if {![dict exists $changed_boxes $key]} {
+    continue
+  }
+  set near 0
+  foreach near_box [dict get $changed_boxes $key] {
+    lassign $near_box x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $net
+      incr neighbours
+    }
+  }
+}
+puts "eco: $neighbours nets of neighbouring cells routed again"
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

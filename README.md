@@ -4,12 +4,12 @@ MAYFLY-SJU is the sparse stream join unit of a sparse tensor accelerator. It tak
 
 ![top of run 16 after its clock tree](doc/images/mayfly_sju_tree.png)
 
-The top of run 16, this commit's floorplan, after its clock tree: the four lanes in two columns (east column mirrored), the operand ingress in the west strip with A in its north half and B in its south half, the egress in the east strip, the spine with the dispatcher's transfer queues, the merge and the six memories (the descriptor table and one staging memory at the south edge, a staging pair below the channel's band and one at the north edge), and the crossing buffers in their repeater stations in the bands and corridors; the clock buffers spread over the spine include the 544 clock gates into which the tree stage splits the feeds' and queues' 42. The routed lane (run 10) is in `doc/images/mayfly_lane_routed.png`, and the last routed top, run 12 on the RTL before the intake change, in `doc/images/mayfly_sju_routed.png`.
+The top of run 16 after its clock tree, which run 17 repeats cell for cell on this commit's flow: the four lanes in two columns (east column mirrored), the operand ingress in the west strip with A in its north half and B in its south half, the egress in the east strip, the spine with the dispatcher's transfer queues, the merge and the six memories (the descriptor table and one staging memory at the south edge, a staging pair below the channel's band and one at the north edge), and the crossing buffers in their repeater stations in the bands and corridors; the clock buffers spread over the spine include the 544 clock gates into which the tree stage splits the feeds' and queues' 42. The routed lane (run 10) is in `doc/images/mayfly_lane_routed.png`, and the last routed top, run 12 on the RTL before the intake change, in `doc/images/mayfly_sju_routed.png`.
 
 **Status.** The lane is signed off; the top is not.
 
 - **Lane.** `signoff run signoff/mayfly_lane.toml --record` gives SIGNOFF PASS with 28 checks at commit `69b2538`, whose lane inputs this commit leaves unchanged, on run 10's layout, which the intake change leaves unchanged (the lane's netlist has the same md5), with the new bench and its mutants (`runs/signoff.csv`). `--release` gives SIGNOFF PASS with 29 checks, the record check included.
-- **Top.** Runs 14, 15 and 16 follow run 13 on the same RTL (`runs/14_top_hold_and_gates.rst`, `runs/15_top_detail_route.rst`). Run 15, with hold repair kept off setup-critical paths, per-layer global-route adjustments and each clock gate split into copies of at most 24 registers, reaches detailed routing, which falls to 2,000 violations in fourteen iterations (three hours on eight threads) and was stopped there, 4% an iteration at 18 minutes, with no routed database. Its global route's overflow stands under and over the spine's memory rows, which stood at the lanes' result and operand B pins. The flow of this commit moves the upper memory pair to the die's north edge (E3b, then run 16, on run 15's netlist): overflow at placement 150 to 53, setup after the tree -142.1 to -70.7 ps, hold buffers at the tree 5,697 to 3. Its global-route stage no longer repairs timing on the route, where the repair stalled in the router (E3b), and ends in 22 minutes with 54 of overflow and -472.6 ps (run 16); the ECO stage repairs slew, load and setup on the extracted wires before hold. Run 16's detailed routing ended its first iteration at 61,027 violations (run 15: 70,779), 16,100 of them on M6, and was cut off in its second by a shutdown of the build machine, which lost its build folder; it left no routed database. The listed misses are in `signoff/pending`.
+- **Top.** Runs 14 to 17 follow run 13 on the same RTL (`runs/14_top_hold_and_gates.rst`, `runs/15_top_detail_route.rst`, `runs/17_top_grid_stacks.rst`). Runs 15 and 16 did not finish detailed routing: run 15 was stopped at 2,000 violations after fourteen iterations, and run 16 was cut off in its second iteration by a shutdown of the build machine. Their violations stood on M6 over the spine, where the grid's M5-to-M8 via stacks, 25 cuts tall under each 2 um M8 strap, closed every M6 track under the strap at each M5 strap. This commit's grid keeps eight cuts a stack (run 17): global route ends with zero overflow (run 16: 50) and -194.3 ps (run 16: -472.6 ps), and detailed routing reaches zero violations in 31 iterations (2 h 4 min on eight threads). The early VSS drop rises from 2.25% to 2.51% (an estimate). Its ECO stage repairs the routed top on its extracted wires (setup -231.3 to -56.1 ps, 179 slew and load buffers, hold left at -24.2 ps) and routes the changed nets again; at this commit that route had not finished, so the top has no final database, GDS or sign-off run. The listed misses are in `signoff/pending`.
 - **Function.** Every bench run passes, including the intake's; the intersection at the full feed gives 3.9844 results a cycle against 3.98 and the workload 3.9914.
 
 RTL freeze was declared at `aed0971`; the changes after it, each with its reason, are listed under Freeze below. Figures name their runs; figures that rest on the typical-only SRAM views or on the SRAM power estimates are estimates.
@@ -18,8 +18,8 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 888.9 ps | lane met at sign-off (+2.3 ps at SS); top -142.1 ps at SS after the tree on the clock gates' enables (the RTL decides them in the cycle that consumes a beat), and -527.9 ps at the end of the global-route stage on the route's detours to the egress slices and the east lanes' operand inputs; this commit's floorplan -70.7 ps after the tree and -472.6 ps at the end of the global-route stage, which no longer repairs timing (run 16); not signed off | lane 10, top 15, 16 |
-| hold at SS and FF, every mode | no violation | lane met (+3.7 ps at FF, an estimate on the typical-only memory views); top -3.8 ps in `func` after the tree's repair (5,697 hold buffers, placement parasitics), and -2.5 ps with 3 hold buffers on this commit's floorplan (run 16); not signed off | 10, 15, 16 |
+| core clock | 888.9 ps | lane met at sign-off (+2.3 ps at SS); top -142.1 ps at SS after the tree on the clock gates' enables (the RTL decides them in the cycle that consumes a beat), and -527.9 ps at the end of the global-route stage on the route's detours to the egress slices and the east lanes' operand inputs; this commit's flow -70.7 ps after the tree, -194.3 ps at the end of the global-route stage, and on the routed top's extracted wires -231.3 ps before the ECO stage's repair and -56.1 ps after it, with 359 endpoints left, the worst on the feeds' clock-gate enables (run 17); not signed off | lane 10, top 15, 17 |
+| hold at SS and FF, every mode | no violation | lane met (+3.7 ps at FF, an estimate on the typical-only memory views); top -3.8 ps in `func` after the tree's repair (5,697 hold buffers, placement parasitics), and -2.5 ps with 3 hold buffers on this commit's flow after the tree; -24.2 ps after the ECO stage on the routed top's extracted wires, on the egress's registers behind `m_r_tready`, whose setup also misses (run 17); not signed off | 10, 15, 17 |
 | clock slew at TT, port-register skew | 60 ps, 44.4 ps | lane 56.3 ps and 29.6 ps; top not measured on a routed run (the strips 646.3 and 651.7 ps at SS at the tree of run 16, an estimate) | 10, 16 |
 | lane cells | locked plan 28,500 (estimate 24,000) | 28,433 after synthesis | 10 |
 | top cells | locked plan 34,000 (estimate 15,000) | 50,568 after synthesis, 45,678 without buffers and ties (the size check's count), under the ceiling of 51,000 | 13 |
@@ -28,9 +28,9 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 | die outline | lane at most 18,340 um2, top at most 112,800 um2, about 1.7 to 1 | lane 177.77 x 103.14 um (18,335 um2); top 450.47 x 250.29 um (112,748 um2), 1.80 to 1 | 10, 13 |
 | channel between lanes | at most 12 um | 11.87 um | 13 |
 | SLVT share | at most 28% | lane 7.2% (final), top 22.5% after the tree (run 13's netlist, G3), whole unit 12.1% | 10, 13 |
-| static IR drop at the workload's power | lane 0.4%, top 2.0% | lane VDD 0.284%, VSS 0.338%; top VDD 2.10%, VSS 3.02% on run 12 (estimates on the SRAM power figures); early on run 16's placement VDD 2.10%, VSS 2.25% (vectorless, each lane one current source at its centre, an estimate) | 10, 12, 16 |
+| static IR drop at the workload's power | lane 0.4%, top 2.0% | lane VDD 0.284%, VSS 0.338%; top VDD 2.10%, VSS 3.02% on run 12 (estimates on the SRAM power figures); early on run 17's placement VDD 2.10%, VSS 2.51% (vectorless, each lane one current source at its centre, an estimate; run 16 with 25-cut stacks 2.10% and 2.25%) | 10, 12, 17 |
 | static IR drop at 1.25 times | 0.5% lane, 2.5% top, 3% summed | lane VDD 0.36%, VSS 0.42% (estimate); top not measured on a routed run | 10 |
-| DRC, LVS, routing, antennas | no error | lane passes; top not routed at this commit: run 15's router fell to 2,000 violations in fourteen iterations and was stopped (run 12, on the old RTL, ended with 3,949 after four) | 10, 15 |
+| DRC, LVS, routing, antennas | no error | lane passes; top: run 17's detailed route ends with zero router violations (run 15 was stopped at 2,000); sign-off DRC, LVS and antennas not run on it | 10, 17 |
 | results a cycle, dense unions of 1, 2, 8, 512 windows | at least 3.98 | 3.9914 | bench `test=workload` |
 | results a cycle, intersection at the full feed | at least 3.98 | 3.9844 | bench `test=intersect_rate` |
 | mask read to first result | at most 13 cycles | 12 | `tests/latency_tb.sv` |
@@ -42,10 +42,10 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 
 ## Open items
 
-- The top of this commit is not signed off. Run 15's detailed routing was stopped at 2,000 violations after fourteen iterations, converging by 4% an iteration; its sign-off, flat timing, scaled IR, scan shift and gate-level BIST are not run, and their last results are run 12's on the old RTL. Run 16, this commit's floorplan, reached the first iteration of detailed routing (61,027 violations) and was cut off there with no routed database.
+- The top of this commit is not signed off. Run 17 routes it to zero router violations; its ECO stage's reroute of the 31,478 nets around its repairs had not finished at this commit, so there is no final database, GDS or sign-off run of it. Its sign-off, flat timing, scaled IR, scan shift and gate-level BIST are not run, and their last results are run 12's on the old RTL.
 - Setup misses at SS on the enables of the feeds' and transfer queues' clock gates: -142.1 ps after the tree with the gates split by place, from -194.4 ps unsplit. The enable cone (the job queue's pointer or `segment_open`, the job start, the segment open, the transfer write and the beat pop, 690 ps at SS) is decided in the cycle that consumes the beat, and the gates' clock pins stand 100 to 200 ps ahead of the registers that launch it. Closing it needs a registered enable, an RTL change after freeze.
-- Global route leaves 43 of overflow on run 15 (175 after the repair's incremental reroute) under and over the memory rows, mostly on M6, and the route's detours cost the egress slices' and the east lanes' inputs up to 528 ps. On this commit's floorplan (run 16) the overflow is 50 after global route and 54 after the stage's reroute, at the east channel's mouth and beside the lower memory row. Over the spine M6 carries long wires only between the M8 straps, where the M5-to-M8 stacks stand as columns of pads; after the router's fourth iteration M6 held 3,151 of 8,014 violations.
-- Timing repair on the global route's parasitics stalls on a congested route: every change sends the router back over its dirty nets (slew repair in runs 13 and 14, setup repair in E3b), so the global-route stage of this commit repairs slew on placement estimates only. The ECO stage repairs slew, load, setup and hold on extracted wires without estimates; it has run only on a placement estimate of run 15's global route (3 minutes, setup -153.5 to -128.5 ps), not on a routed top.
+- The grid's M5-to-M8 stacks keep eight cuts, not 25, so that M6 keeps most of its tracks under the M8 straps (run 17: zero overflow, against 50 on run 16). The fewer cuts raise the early VSS drop from 2.25% to 2.51% (an estimate), at the edge memories; more cuts there is the next grid change.
+- Timing repair on the global route's parasitics stalled on a congested route (runs 13, 14 and E3b), so the global-route stage repairs slew on placement estimates only and leaves timing to the ECO stage, which repairs slew, load, setup and hold on the routed top's extracted wires (run 17: setup -231.3 to -56.1 ps, 359 endpoints left). Its buffering fails on the nets that it has changed, which have no parasitics until they are routed again (EST-0027).
 - The aspect stays at 1.80: at the frozen area and 52% utilization the spine takes the width that the corridors gave up.
 - One-window segments leave the lane's mask-ring memory without functional traffic, and they slow sparse intersections with one common element a window from about 1.0 to 0.62 results a cycle (design review I4). Four lane mutants are equivalent at the top for that reason.
 
