@@ -151,7 +151,7 @@ The first ECO route stopped in its first iteration:
 
 The flop was not changed; its neighbours were, and the old wires of its untouched scan-enable net left its pin no access point. The stage now also removes the wires of every net on a standard cell within 1 um of a new, resized or moved cell (24,919 nets more, 31,478 in all), and routes them again.
 
-The second ECO run repeated the repairs figure for figure and passed the point where the first had stopped, but its reroute of 31,478 nets, about a third of the top's, ended its first iteration at 59,754 violations in 19 minutes, more than the whole top's first iteration (33,984): the ripped nets must find room among the fixed wires of the rest. That route is not a small ECO and would take about as long as the first detailed route. The next attempt removes the wires of the changed nets only and, on DRT-1231, those of the named pin's cell and its abutting neighbours, one round at a time. The end of this route, the final database, the GDS and the sign-off run of run 17 are not part of this record.
+The second ECO run repeated the repairs figure for figure and passed the point where the first had stopped, but its reroute of 31,478 nets, about a third of the top's, ended its first iteration at 59,754 violations in 19 minutes, more than the whole top's first iteration (33,984): the ripped nets must find room among the fixed wires of the rest. Its second iteration fell to 8,004 (run 17's own route: 10,706 after its second), so it converges, but it is not a small ECO: its two iterations took 40 minutes. The next attempt removes the wires of the changed nets only and, on DRT-1231, those of the named pin's cell and its abutting neighbours, one round at a time. The end of this route, the final database, the GDS and the sign-off run of run 17 are not part of this record.
 
 What was not run
 ----------------

@@ -9,7 +9,7 @@ The top of run 16 after its clock tree, which run 17 repeats cell for cell on th
 **Status.** The lane is signed off; the top is not.
 
 - **Lane.** `signoff run signoff/mayfly_lane.toml --record` gives SIGNOFF PASS with 28 checks at commit `69b2538`, whose lane inputs this commit leaves unchanged, on run 10's layout, which the intake change leaves unchanged (the lane's netlist has the same md5), with the new bench and its mutants (`runs/signoff.csv`). `--release` gives SIGNOFF PASS with 29 checks, the record check included.
-- **Top.** Runs 14 to 17 follow run 13 on the same RTL (`runs/14_top_hold_and_gates.rst`, `runs/15_top_detail_route.rst`, `runs/17_top_grid_stacks.rst`). Runs 15 and 16 did not finish detailed routing: run 15 was stopped at 2,000 violations after fourteen iterations, and run 16 was cut off in its second iteration by a shutdown of the build machine. Their violations stood on M6 over the spine, where the grid's M5-to-M8 via stacks, 25 cuts tall under each 2 um M8 strap, closed every M6 track under the strap at each M5 strap. This commit's grid keeps eight cuts a stack (run 17): global route ends with zero overflow (run 16: 50) and -194.3 ps (run 16: -472.6 ps), and detailed routing reaches zero violations in 31 iterations (2 h 4 min on eight threads). The early VSS drop rises from 2.25% to 2.51% (an estimate). Its ECO stage repairs the routed top on its extracted wires (setup -231.3 to -56.1 ps, 179 slew and load buffers, hold left at -24.2 ps) and routes the changed nets again; with the nets of the changed cells' neighbours, 31,478 nets, that reroute began at 59,754 violations and had not finished at this commit, so the top has no final database, GDS or sign-off run. The listed misses are in `signoff/pending`.
+- **Top.** Runs 14 to 17 follow run 13 on the same RTL (`runs/14_top_hold_and_gates.rst`, `runs/15_top_detail_route.rst`, `runs/17_top_grid_stacks.rst`). Runs 15 and 16 did not finish detailed routing: run 15 was stopped at 2,000 violations after fourteen iterations, and run 16 was cut off in its second iteration by a shutdown of the build machine. Their violations stood on M6 over the spine, where the grid's M5-to-M8 via stacks, 25 cuts tall under each 2 um M8 strap, closed every M6 track under the strap at each M5 strap. This commit's grid keeps eight cuts a stack (run 17): global route ends with zero overflow (run 16: 50) and -194.3 ps (run 16: -472.6 ps), and detailed routing reaches zero violations in 31 iterations (2 h 4 min on eight threads). The early VSS drop rises from 2.25% to 2.51% (an estimate). Its ECO stage repairs the routed top on its extracted wires (setup -231.3 to -56.1 ps, 179 slew and load buffers, hold left at -24.2 ps) and routes the changed nets again; with the nets of the changed cells' neighbours, 31,478 nets, that reroute began at 59,754 violations, fell to 8,004 in its second iteration and had not finished at this commit, so the top has no final database, GDS or sign-off run. The listed misses are in `signoff/pending`.
 - **Function.** Every bench run passes, including the intake's; the intersection at the full feed gives 3.9844 results a cycle against 3.98 and the workload 3.9914.
 
 RTL freeze was declared at `aed0971`; the changes after it, each with its reason, are listed under Freeze below. Figures name their runs; figures that rest on the typical-only SRAM views or on the SRAM power estimates are estimates.
@@ -42,7 +42,7 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 
 ## Open items
 
-- The top of this commit is not signed off. Run 17 routes it to zero router violations; its ECO stage's reroute of the 31,478 nets around its repairs began at 59,754 violations and had not finished at this commit, so there is no final database, GDS or sign-off run of it. The ECO stage's 1 um neighbour margin, added after its first route stopped on DRT-1231 at an untouched neighbour's pin, rips up a third of the top; it is to be narrowed to the changed nets and, on DRT-1231, the named cell's neighbours. Its sign-off, flat timing, scaled IR, scan shift and gate-level BIST are not run, and their last results are run 12's on the old RTL.
+- The top of this commit is not signed off. Run 17 routes it to zero router violations; its ECO stage's reroute of the 31,478 nets around its repairs began at 59,754 violations, fell to 8,004 in its second iteration and had not finished at this commit, so there is no final database, GDS or sign-off run of it. The ECO stage's 1 um neighbour margin, added after its first route stopped on DRT-1231 at an untouched neighbour's pin, rips up a third of the top; it is to be narrowed to the changed nets and, on DRT-1231, the named cell's neighbours. Its sign-off, flat timing, scaled IR, scan shift and gate-level BIST are not run, and their last results are run 12's on the old RTL.
 - Setup misses at SS on the enables of the feeds' and transfer queues' clock gates: -142.1 ps after the tree with the gates split by place, from -194.4 ps unsplit. The enable cone (the job queue's pointer or `segment_open`, the job start, the segment open, the transfer write and the beat pop, 690 ps at SS) is decided in the cycle that consumes the beat, and the gates' clock pins stand 100 to 200 ps ahead of the registers that launch it. Closing it needs a registered enable, an RTL change after freeze.
 - The grid's M5-to-M8 stacks keep eight cuts, not 25, so that M6 keeps most of its tracks under the M8 straps (run 17: zero overflow, against 50 on run 16). The fewer cuts raise the early VSS drop from 2.25% to 2.51% (an estimate), at the edge memories; more cuts there is the next grid change.
 - Timing repair on the global route's parasitics stalled on a congested route (runs 13, 14 and E3b), so the global-route stage repairs slew on placement estimates only and leaves timing to the ECO stage, which repairs slew, load, setup and hold on the routed top's extracted wires (run 17: setup -231.3 to -56.1 ps, 359 endpoints left). Its buffering fails on the nets that it has changed, which have no parasitics until they are routed again (EST-0027).
