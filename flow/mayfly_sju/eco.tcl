@@ -17,6 +17,129 @@ if {$step eq "extract"} {
   exit
 }
 
+# The cells that a previous round found without an access point (DRT-1231), one name a line in the file that
+# the Makefile's loop keeps: their nets and their neighbours' nets within 1 um lose their wires.
+proc strip_access_list {access_list} {
+  if {![file exists $access_list]} {
+    return
+  }
+  set stripped [dict create]
+  set channel [open $access_list]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    # the router prints the name with its brackets escaped, as the database may or may not hold it
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [[block] findInst [string map {"\\" ""} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: $name from $access_list is not in the database"
+    }
+    set box [$inst getBBox]
+    set reach [dbu 1.0]
+    foreach other [[block] getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
+          [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
+        continue
+      }
+      if {[[$other getMaster] isBlock]} {
+        continue
+      }
+      # clock nets only at the named cell itself
+      set kept [expr {$other eq $inst ? {POWER GROUND} : {POWER GROUND CLOCK}}]
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni $kept && [$net getWire] ne "NULL"} {
+          dict set stripped [$net getName] $net
+        }
+      }
+    }
+  }
+  close $channel
+  foreach net [dict values $stripped] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: [dict size $stripped] nets around cells without an access point routed again"
+}
+
+# The route step: the repaired database's changed nets are routed, and the nets of each cell that a previous
+# round found without an access point (DRT-1231, listed by scripts/eco_route.sh) lose their wires too.
+if {$step eq "route"} {
+  open_top_stage $build_dir/7_3_eco_repair.odb $synth_corner $sdc_func
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  strip_access_list $::env(ACCESS_LIST)
+  global_connect
+  detail_route_stage 7_3_eco 64
+  save_stage 7_3_eco
+
+  # the functional mode as signed off, with the test controls held low
+  set flow_scan_free 0
+  read_constraints $sdc_func
+  set_propagated_clock [all_clocks]
+  report_stage_timing 7_3_eco.func
+  exit
+}
+
+# The fix step: the nets that the route's violation report names lose their wires and guides, are routed again
+# globally with the route stage's layer adjustments and without congestion, and then in detail. Run 17's ECO route
+# ended with one short on M6 inside u_lane2, where the incremental global route, which allows congestion, had
+# led a repair buffer's new net over the lane.
+if {$step eq "fix"} {
+  set report $::env(FIX_REPORT)
+  set round $::env(FIX_ROUND)
+  open_top_stage $build_dir/7_3_eco.odb $synth_corner $sdc_func
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layer value} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $value
+  }
+  set channel [open $report]
+  set names [dict create]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach source [lrange $line 1 end] {
+        if {[string match net:* $source]} {
+          dict set names [string range $source 4 end] 1
+        }
+      }
+    }
+  }
+  close $channel
+  set nets {}
+  foreach name [dict keys $names] {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+      error "eco fix: net $name of $report is not in the database"
+    }
+    if {[$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  if {[llength $nets] == 0} {
+    error "eco fix: $report names no signal net"
+  }
+  global_route -start_incremental
+  foreach net $nets {
+    puts "eco fix: [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    # reconnecting a pin marks the net for the incremental global route
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  global_route -end_incremental
+  strip_access_list $::env(ACCESS_LIST)
+  global_connect
+  detail_route_stage 7_3_eco_fix$round 64
+  save_stage 7_3_eco
+  exit
+}
+
 # slew, load, setup and hold repair on the routed top, timed on its extracted wires at SS and FF
 open_top_stage $build_dir/7_2_detail_route.odb $repair_corners $sdc_func
 set_dont_use $dont_use_cells
@@ -27,9 +150,19 @@ foreach corner $repair_corners {
 }
 report_stage_timing 7_3_eco.before_repair
 
+# A cell's footprint is its master without the threshold flavour: ASAP7's L, R and SL cells share their pin
+# shapes, so a threshold swap keeps the cell's wires.
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} name
+  return $name
+}
 set locations [dict create]
 foreach inst [[block] getInsts] {
-  dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set locations [$inst getName] [list [$inst getLocation] [footprint $inst]]
+}
+proc unchanged {inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $::locations $name] && [dict get $::locations $name] eq [list [$inst getLocation] [footprint $inst]]}]
 }
 # Slew, load and setup repair come before hold, timed on the extracted wires. Their parasitics come from the
 # SPEF and, for the nets that a repair changes, from nothing until the reroute (EST-0027); no estimate is asked
@@ -45,15 +178,30 @@ unset_dont_use [get_lib_cells $hold_cells]
 # as at the tree and at global route, hold buffers keep off paths whose setup they would break
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use_cells
+
+# Only new and resized cells move: run 17's first ECO legalised with every cell free and moved thousands of
+# them (6,559 nets), each of which then had to be routed again.
+set locked {}
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement -max_displacement {2000 400}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $locked] cells held in place"
 
 # Nets on new, resized or moved cells lose their wires and are routed again.
 set touched [dict create]
+set changed 0
 foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $locations $name] && [dict get $locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {[unchanged $inst]} {
     continue
   }
+  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -61,6 +209,7 @@ foreach inst [[block] getInsts] {
     }
   }
 }
+puts "eco: $changed cells new, resized or moved"
 # Run 17's ECO route stopped in its first iteration with DRT-1231 on a flop's scan enable pin beside the moved
 # cells, whose net kept its old wire: the old wires of untouched neighbours can leave a pin no access point. The
 # nets of every cell within eco_neighbour_margin (um) of a new, resized or moved cell lose their wires too.
@@ -69,8 +218,7 @@ set margin [expr {round($eco_neighbour_margin * [[block] getDbUnitsPerMicron])}]
 set bin [expr {10 * [[block] getDbUnitsPerMicron]}]
 set changed_boxes [dict create]
 foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $locations $name] && [dict get $locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {[unchanged $inst]} {
     continue
   }
   set box [$inst getBBox]
@@ -124,12 +272,4 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -allow_congestion
-global_connect
-detail_route_stage 7_3_eco 64
-save_stage 7_3_eco
-
-# the functional mode as signed off, with the test controls held low
-set flow_scan_free 0
-read_constraints $sdc_func
-set_propagated_clock [all_clocks]
-report_stage_timing 7_3_eco.func
+save_stage 7_3_eco_repair

@@ -95,11 +95,13 @@ $(SJU_BUILD)/7_2_detail_route.odb: $(SJU_BUILD)/drt.hash
 
 # hold repair on the routed top, timed on its extracted wires, and a reroute of what changed
 $(SJU_BUILD)/eco.hash: FORCE | $(SJU_BUILD)/7_2_detail_route.odb
-	$(call stamp,$(SJU_BUILD)/7_2_detail_route.odb flow/mayfly_sju/eco.tcl $(sju_flow_routed),$(SJU_THREADS))
+	$(call stamp,$(SJU_BUILD)/7_2_detail_route.odb flow/mayfly_sju/eco.tcl scripts/eco_route.sh $(sju_flow_routed),$(SJU_THREADS))
 
 $(SJU_BUILD)/7_3_eco.odb: $(SJU_BUILD)/eco.hash
 	$(call sju_run,7_3_extract,STEP=extract $(OPENROAD) -no_init -no_splash -exit flow/mayfly_sju/eco.tcl)
 	$(call sju_run,7_3_eco,STEP=repair $(OPENROAD) -no_init -no_splash -exit flow/mayfly_sju/eco.tcl)
+	@echo 7_3_eco_route
+	@$(sju_env) scripts/eco_route.sh $(SJU_BUILD) $(SJU_LOGS) $(OPENROAD) -no_init -no_splash -exit flow/mayfly_sju/eco.tcl
 
 $(SJU_BUILD)/final.hash: FORCE | $(SJU_BUILD)/7_3_eco.odb
 	$(call stamp,$(SJU_BUILD)/7_3_eco.odb flow/mayfly_sju/route.tcl flow/lib/final.tcl scripts/stream_gds.sh $(sju_flow_routed) $(LANE_VIEWS)/final/mayfly_lane.gds,$(SJU_THREADS))
