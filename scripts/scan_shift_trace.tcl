@@ -50,8 +50,9 @@ proc bits_of {module name msb lsb} {
 # one connection expression as a list of bit nets, most significant first
 proc expression_bits {module expression} {
   set bits {}
-  set items [regexp -all -inline {\\\S+|[A-Za-z_][\w$]*(?:\s*\[\d+(?::\d+)?\])?|\d*'[bBhH][0-9a-fA-FxXzZ_]+|[{},]} $expression]
-  set rest [regsub -all {\\\S+|[A-Za-z_][\w$]*(?:\s*\[\d+(?::\d+)?\])?|\d*'[bBhH][0-9a-fA-FxXzZ_]+|[{},\s]} $expression ""]
+  # an escaped name ends at white space, and a select may follow it
+  set items [regexp -all -inline {\\\S+(?:\s*\[\d+(?::\d+)?\])?|[A-Za-z_][\w$]*(?:\s*\[\d+(?::\d+)?\])?|\d*'[bBhH][0-9a-fA-FxXzZ_]+|[{},]} $expression]
+  set rest [regsub -all {\\\S+(?:\s*\[\d+(?::\d+)?\])?|[A-Za-z_][\w$]*(?:\s*\[\d+(?::\d+)?\])?|\d*'[bBhH][0-9a-fA-FxXzZ_]+|[{},\s]} $expression ""]
   if {$rest ne ""} {
     error "unparsed connection '$expression' in $module"
   }
@@ -59,8 +60,18 @@ proc expression_bits {module expression} {
     if {$item in {"\{" "\}" ","}} {
       continue
     }
-    if {[string index $item 0] eq "\\"} {
-      lappend bits [string range $item 1 end]
+    if {[regexp {^\\(\S+)\s*\[(\d+):(\d+)\]$} $item -> name msb lsb]} {
+      lappend bits {*}[bits_of $module $name $msb $lsb]
+    } elseif {[regexp {^\\(\S+)\s*\[(\d+)\]$} $item -> name index]} {
+      lappend bits "$name\[$index\]"
+    } elseif {[string index $item 0] eq "\\"} {
+      set name [string range $item 1 end]
+      if {[info exists ::net_range($module,$name)]} {
+        lassign $::net_range($module,$name) msb lsb
+        lappend bits {*}[bits_of $module $name $msb $lsb]
+      } else {
+        lappend bits $name
+      }
     } elseif {[regexp {^(\d*)'([bBhH])([0-9a-fA-FxXzZ_]+)$} $item -> width base digits]} {
       set digits [string map {_ ""} $digits]
       if {[regexp {[xXzZ]} $digits]} {
