@@ -117,23 +117,69 @@ if {$step eq "fix"} {
   if {[llength $nets] == 0} {
     error "eco fix: $report names no signal net"
   }
-  global_route -start_incremental
+  # The global route keeps off the hard blocks that the nets do not reach: obstructions over their outlines on
+  # M1 to M6, which the lanes and memories occupy, for this global route only.
+  set reached [dict create]
   foreach net $nets {
-    puts "eco fix: [$net getName] routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-    # reconnecting a pin marks the net for the incremental global route
     foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $net
+      dict set reached [[$iterm getInst] getName] 1
     }
   }
-  global_route -end_incremental
+  set obstructions {}
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [dict exists $reached [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach layer {M1 M2 M3 M4 M5 M6} {
+      lappend obstructions [odb::dbObstruction_create [block] [[[ord::get_db] getTech] findLayer $layer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  global_route -start_incremental
+  # The listed cells' nets lose their wires before the global route ends: stripped after it, in the first fix
+  # round of run 17, 141 nets had neither wires nor guides and the router left them open.
   strip_access_list $::env(ACCESS_LIST)
+  # The incremental global route keeps the guides of a net whose wire and pins stay (run 17: a disconnected and
+  # reconnected pin, or a threshold swap of its driver, left them), but routes a new net. Each net is built
+  # again under a new name, its pins moved over, and given its name back after the route.
+  set rebuilt {}
+  foreach net $nets {
+    set name [$net getName]
+    puts "eco fix: $name routed again"
+    if {[$net getBTermCount] > 0} {
+      error "eco fix: $name reaches a port, which the fix step does not rebuild"
+    }
+    set iterms [$net getITerms]
+    set fresh [odb::dbNet_create [block] ${name}_eco_fix]
+    $fresh setSigType [$net getSigType]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    lappend rebuilt $fresh $name
+  }
+  global_route -end_incremental
+  foreach {net name} $rebuilt {
+    $net rename $name
+  }
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  # every net that the router must route needs guides, checked before the router's half hour
+  set unguided {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {[llength $unguided] > 0} {
+    error "eco fix: [llength $unguided] nets without wires have no guides: [lrange $unguided 0 9]"
+  }
   global_connect
   detail_route_stage 7_3_eco_fix$round 64
   save_stage 7_3_eco
