@@ -141,7 +141,7 @@ The ECO stage (``flow/mayfly_sju/eco.tcl``) extracts the routed top in a session
        final |  0 |  0 |  0 |  +0.1% | -24.227 | -69.932 | u_egress/count[0]$_SDFF_PN0_/D
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
 
-Slew and load repair (on the SPEF, with no estimate for the nets it changes) took 179 buffers; setup repair then took the worst slack from -231.3 to -56.1 ps in 2,272 moves, mostly swaps to a faster threshold voltage, and left 359 endpoints, the worst on the feeds' clock-gate enables, which the RTL decides in the cycle that consumes a beat (see ``signoff/pending``). Its buffering (``makeBufferedNet``) failed on the nets without parasitics, as EST-0027 warns. Hold repair added no buffer: its last 24.2 ps stand on the egress's count and ready registers behind ``m_r_tready``, whose setup also misses, so that a hold buffer there would deepen the setup miss (the port's budget leaves the unit 311 ps after the input's 578 ps at SS, and its minimum input delay is 0).
+Slew and load repair (on the SPEF, with no estimate for the nets it changes) took 179 buffers; setup repair then took the worst slack from -231.3 to -56.1 ps in 2,272 moves, mostly swaps to a faster threshold voltage, and left 359 endpoints, the worst on the feeds' clock-gate enables, which the RTL decides in the cycle that consumes a beat (see ``signoff/pending``). Its buffering (``makeBufferedNet``) failed on the nets without parasitics, as EST-0027 warns. Hold repair took hold TNS from -1,759.9 to -69.9 ps; its summary table reports no buffer, but the database holds 663 new ``HB2xp67`` cells named ``hold*``, counted by comparing the repaired database with the routed one. Its last 24.2 ps stand on the egress's count and ready registers behind ``m_r_tready``. That figure comes from the stage's session with SS and FF loaded together; a session with FF alone on the same SPEF reads +10.4 ps on ``u_egress/count[0]`` (the port's input delay follows the mean clock arrival, which such a session takes from one corner for both), so sign-off, one corner at a time, decides it.
 
 The first ECO route stopped in its first iteration:
 
@@ -149,9 +149,71 @@ The first ECO route stopped in its first iteration:
 
    [ERROR DRT-1231] Pin u_dispatcher/u_queues_a/queue\[1\].u_queue/bank\[1\].head\[164\]$_DFF_P_/SE does not have access point
 
-The flop was not changed; its neighbours were, and the old wires of its untouched scan-enable net left its pin no access point. The stage now also removes the wires of every net on a standard cell within 1 um of a new, resized or moved cell (24,919 nets more, 31,478 in all), and routes them again.
+The flop was not changed; its neighbours were, and the old wires of its untouched scan-enable net left its pin no access point. The second ECO run also removed the wires of every net on a standard cell within 1 um of a new, resized or moved cell (24,919 nets more, 31,478 in all). Its reroute ended its first iteration at 59,754 violations in 19 minutes and its second at 8,004, when the session was stopped.
 
-The second ECO run repeated the repairs figure for figure and passed the point where the first had stopped, but its reroute of 31,478 nets, about a third of the top's, ended its first iteration at 59,754 violations in 19 minutes, more than the whole top's first iteration (33,984): the ripped nets must find room among the fixed wires of the rest. Its second iteration fell to 8,004 (run 17's own route: 10,706 after its second), so it converges, but it is not a small ECO: its two iterations took 40 minutes. The next attempt removes the wires of the changed nets only and, on DRT-1231, those of the named pin's cell and its abutting neighbours, one round at a time. The end of this route, the final database, the GDS and the sign-off run of run 17 are not part of this record.
+Three faults of that stage were found by comparing its repaired database with the routed one and are fixed in the committed stage:
+
+- Legalisation ran with every cell free, so that it moved cells far from the repairs. Unchanged cells are now locked around ``detailed_placement`` and placed again after it: 1,110 cells moved or were placed (67,741 held), against 6,559 nets on moved cells before.
+- A swap between the L, R and SL flavours of a cell counted as a change, though the flavours share their pin shapes. Such swaps (675) now keep their wires.
+- The route ran in the repair session, so that a DRT-1231 lost the repairs. The stage now saves the repaired database (``7_3_eco_repair.odb``), and ``scripts/eco_route.sh`` runs the route in sessions of its own: on DRT-1231 it adds the named cell to a list whose cells' and neighbours' nets lose their wires, and runs the step again (at most five times); any other failure stops it. Violations that a finished route leaves get up to three fix rounds, each of which removes the wires and guides of the nets that the last report names, routes them globally again without allowing congestion and then in detail, and is judged by its own report.
+
+The third ECO run (the committed stage, eight threads) changed 853 new cells (663 hold buffers, 179 slew and load buffers, 11 clones), 257 resized and 675 threshold swaps, and rerouted 23,312 nets (20,996 of them the neighbours' within 1 um). Its route needed no DRT-1231 retry and ran 57 iterations in 1 h 29 min (peak 36.3 GB):
+
+.. code-block:: text
+
+   iteration   0: 54,985 violations     iteration   5:     223
+   iteration   1:  7,468                iteration  10:      77
+   iteration   2:  4,963                iteration  20:      15
+   iteration   3:  1,168                iteration  35:       2
+   iteration   4:    424                iteration  56:       2
+
+It left one short, reported twice, on M6 inside ``u_lane2``:
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: net:VSS net:u_merge/net10224
+   	bbox = (262.7100, 137.9850) - (263.5950, 138.0160) on Layer M6
+   violation type: Short
+   	srcs: inst:u_lane2 net:u_merge/net10224
+   	bbox = (262.6450, 137.9840) - (263.5950, 138.0160) on Layer M6
+
+``u_merge/net10224`` is a new net: the slew repair's buffer ``u_merge/wire10277`` at (256.2, 144.7) drives ``u_merge/_4790_`` at (252.9, 57.5). The stage's incremental global route, which allows congestion and warned of it (GRT-0115), gave it guides on M2 and M3 inside ``u_lane2``'s outline (x 262.8 to 265.1 um, y 134.5 to 136.2 um), and the router could not leave the lane. The flow's route step does not judge its violation count, so the stage went on to the final database with the short; the fix rounds above now judge it.
+
+Fix round
+---------
+
+The fix round, in ``7_3_eco_fix1.*.log``, was run by hand with the stage's committed steps, since the stage had already written its final database. Its attempts, each in a session of its own:
+
+1. Wire and guides of ``u_merge/net10224`` removed, the net marked for the incremental global route by reconnecting its pins: the router stopped at 80% of its first iteration, 13 minutes in, with ``[ERROR DRT-1231] Pin u_merge/staging_write_data\[117\]$_DFF_P_/SE does not have access point``. That flop is one of the neighbours whose nets the stage had routed again.
+2. The flop added to the round's list (104 nets of it and its neighbours within 1 um lose their wires, after the global route): the route ended at zero violations in five iterations (322, 29, 6, 3, 3, 0), but 141 nets were left open, so the step stopped without saving. The global route had given the stripped nets no guides, and had left ``net10224`` without any.
+3. A session without the router showed that the incremental global route rewrote no guide for a net whose pins were reconnected or whose driver's threshold flavour was swapped, but did route a new net. With an obstruction over each lane's outline on M1 to M6, the rebuilt net took 20 guide boxes, none inside a lane (265 before).
+4. The committed fix step: the list stripped before the global route ends, ``net10224`` rebuilt as a new net (pins moved over, name given back after the route), the lanes obstructed for that global route only, and a check that every open net has guides before the router starts. The route ended at zero violations in four iterations (402, 27, 15, 0), 39 minutes on eight threads, and saved ``7_3_eco.odb``.
+
+The final stage (164 s) and the GDS merge (21 s) then ran from that database through ``make sju-final``, after the ECO stage's stamp was written for the committed scripts by hand (the stage's result had been produced by them step by step, so it was not run again).
+
+Final database
+--------------
+
+The flow's final report (SS, the final SPEF read once, ``report_stage_timing``):
+
+.. code-block:: text
+
+   timing final: setup WNS -451.3 ps, TNS -117574.4 ps, hold WNS -24.2 ps
+   timing final.func: setup WNS -451.3 ps, TNS -117705.2 ps, hold WNS -15.0 ps
+
+Setup is worse than the ECO stage's repair read (-56.1 ps), because that repair sized its buffers on nets without parasitics (EST-0027, wire load models). The worst path:
+
+.. code-block:: text
+
+   432.0  ^ u_lane2/core_clk (mayfly_lane)
+   910.3  ^ u_lane2/out_keep[3] (mayfly_lane)
+   1008.9 ^ u_merge/wire10257/Y (BUFx2_ASAP7_75t_L)       73.2 fF, slew 462.4 ps
+   1686.1 ^ u_merge/_6534_/Y (AO221x1_ASAP7_75t_R)         677.2 ps
+   1899.1 v u_merge/staging_write_data[301]$_DFFE_PP_/D    slack -451.3 ps
+
+``wire10257`` is a BUFx2 that the stage's slew repair put on a long net from the lane's output, with no parasitics to size it by; the routed net behind it is 73.2 fF. Likewise, the test-enable net ``net10248`` of the merge's result gates (a BUFx16f at (256, 54) driving 24 pins from y = 54 to 193 um, 106 fF of wire) reaches 2,030 ps of slew at ``u_merge/u_gate_result/u_icg_split_9/SE``. The transfer queues' entries miss by up to 386.8 ps. The next ECO round repairs on the final SPEF, where every net has parasitics, and routes only the nets that it changes.
+
 
 What was not run
 ----------------
