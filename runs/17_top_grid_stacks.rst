@@ -215,7 +215,41 @@ Setup is worse than the ECO stage's repair read (-56.1 ps), because that repair 
 ``wire10257`` is a BUFx2 that the stage's slew repair put on a long net from the lane's output, with no parasitics to size it by; the routed net behind it is 73.2 fF. Likewise, the test-enable net ``net10248`` of the merge's result gates (a BUFx16f at (256, 54) driving 24 pins from y = 54 to 193 um, 106 fF of wire) reaches 2,030 ps of slew at ``u_merge/u_gate_result/u_icg_split_9/SE``. The transfer queues' entries miss by up to 386.8 ps. The next ECO round repairs on the final SPEF, where every net has parasitics, and routes only the nets that it changes.
 
 
+Sign-off
+--------
+
+``signoff run signoff/mayfly_sju.toml --record -j 12`` on the final database (34 minutes) gives SIGNOFF FAIL: 22 checks pass (lock, placement, size, structure, design, grid, crossings, equivalence, parasitics, corners, macros, bench, power, coverage, RTL, gate-level bench, exceptions, constrained, SDC, mutants, levels, goals); routing, IR, DRC, LVS, slack and electrical fail as the pending list expected; and clocks failed only on its pending row, since port skew and clock slew passed, so this commit removes that row. The command's lines:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.45134 ns (at least 0), u_lane2/out_keep[3] to u_merge/staging_write_data[301]$_DFFE_PP_/D; 1332 of 27432 endpoints miss
+   fail setup/func/TT: -0.14733 ns, same path; 60 endpoints miss
+   fail setup/func/FF: -0.006032 ns, m_r_tready to u_egress/g_data[7].u_slice/read_select[0]$_SDFFE_PN1P_/D; 2 endpoints miss
+   fail output_setup/func/SS: -0.012692 ns, u_egress/g_data[7].u_slice/read_select[0]$_SDFFE_PN1P_/QN to m_r_tdata[313]
+   fail hold/func/SS: -0.014538 ns, m_r_tready to u_egress/count[0]$_SDFF_PN0_/D; 2 endpoints miss (and in shift)
+   fail hold/func/FF: -0.0075 ns, u_dispatcher/segment_index[4]$_DFFE_PP_/QN to u_dispatcher/u_queues_b/queue[1].u_queue/bank[1].entries[186]$_DFF_P_/D; 4 endpoints miss (and in shift)
+   fail slew/func/SS: 258 pins over; worst u_merge/u_gate_result/u_icg_split_9/SE 2.03 ns (at most 0.32)
+   fail capacitance/func/SS: 1 pins over; worst u_dispatcher/u_queues_b/queue[0].u_queue/_3705_/Y 24.48 fF (at most 23.04)
+   fail drop/VDD: 2.3057 % (at most 2), 14.5 mV at u_lane2 (350.514, 181.713)
+   fail drop/VSS: 2.4614 % (at most 2), 15.5 mV at u_staging_ram3/u_macro (231.466, 230.832)
+   fail shorts (routing): 136 shorts: VSS to s_b_tdata[111] on M4 at 0.222 38.607 um, ... and 131 more
+   fail shorts (lvs): 1 shorts: VSS to haddr[11] to hrdata[10] to hrdata[28]
+   fail rule/M4.AUX.3: 92, rule/M4.S.1: 78, rule/M5.AUX.3: 6, rule/M6.AUX.3: 104, rule/M6.S.1: 32 (240 of 1,196 windows)
+   figures: power_mw=269.82 wire_length_um=1.0849e+06 synth_cells=50558 timed_endpoints=55741 cell_area_um2=10205
+
+Power and IR rest on the SRAM power estimates, and paths through the memories on their typical-only views.
+
+The routing shorts, the LVS short and the DRC markers share one cause. The port pins reach 0.3 um in from the die edge. On the west edge, the VSS M5 strap at x 0.192 to 0.408 um has an M2-to-M5 via stack at every rail, and an M4 pin on a track that meets a rail overlaps the stack's M4 pad (136 pins). On the south edge, the M5 VSS straps reach down to y 0.258 um, over the first rail, and three M5 pins (``haddr[11]``, ``hrdata[10]``, ``hrdata[28]``) on their tracks overlap or abut their foot by 42 nm, which joins them to VSS in the traced layout. The router reported none of it. The fix belongs to the floorplan: pins shallower than the straps' foot and stacks, or the first straps moved in from the edges.
+
+Own checks on the final netlists and sign-off's parasitics:
+
+- ``make scan-shift``: passes, the lane's 8 chains and the unit's 48 (the trace first stopped on an escaped bus name with a bit select, which this netlist has; the reader now takes it).
+- ``make bist-gates``: passes on all 42 memories.
+- ``make flat-timing``: all four runs fail. ``func`` at SS: setup -459.6 ps (2,452 endpoints; the worst across a lane boundary, -224.1 ps on paths that end inside a lane), hold -19.4 ps (5 endpoints). At FF: setup -0.6 ps (1 endpoint), hold -12.5 ps (11 endpoints, -0.9 ps across a lane boundary). ``shift``: setup passes, hold as in ``func``. Flat hold reads about 5 ps worse than sign-off on the lane views.
+- ``scripts/slvt_share.tcl``: top 24.95% (17,178 of 68,840 cells), lane 7.17%, the unit 13.0%; passes.
+- ``make ir-scaled`` at 1.25 times sign-off's workload power (269.82 mW: cells 37.68, six memories 41.30 and four lanes 190.84 mW, with the memories' estimates): the lane passes (VDD 0.36%, VSS 0.40% against 0.50%); the top fails with VDD 2.89% at ``u_lane2`` and VSS 3.06% at ``u_staging_ram3`` against 2.5%, and the two levels added give 3.25% and 3.46% against 3.0%. All are estimates. The maps are ``doc/images/ir_sju_vdd.png`` and ``ir_sju_vss.png``.
+
 What was not run
 ----------------
 
-Sign-off (``signoff run signoff/mayfly_sju.toml``), flat timing, the scaled IR, scan shift and gate-level BIST were not run on run 17, since it has no final database at this commit. The grid's rule check was an own run on one window, not the deck on the whole top.
+Sign-off's rule deck ran on 240 of the die's 1,196 windows, as it draws them; the rest are not checked. No second ECO round was run on the final SPEF. RELEASE_PLACEHOLDER

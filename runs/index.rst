@@ -258,11 +258,11 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - ``15_top_detail_route.rst``
    * - 17
      - top, run 16's flow with eight cuts in each M5-to-M8 stack
-     - detailed route, 0 violations
-     - -70.7 ps (after the tree); -194.3 ps (end of global route)
-     - -15,727 ps (after the tree); -55,563 ps (end of global route)
-     - -2.5 ps (``func``, after the tree)
+     - final database and GDS after the ECO stage and its fix round; sign-off
+     - -70.7 ps (after the tree); -194.3 ps (end of global route); -451.3 ps at sign-off
+     - -15,727 ps (after the tree); -55,563 ps (end of global route); -117,700 ps at sign-off
+     - -2.5 ps (``func``, after the tree); -14.5 ps at SS and -7.5 ps at FF at sign-off
      - 0
-     - router 0 (33,984 after the first iteration)
+     - router 0 (33,984 after the first iteration); ECO route 2, fix round 0; sign-off 312 markers, 136 routing shorts, 1 LVS short at the edge pins
      - die 450.47 x 250.29 um
      - ``17_top_grid_stacks.rst``

@@ -2,14 +2,14 @@
 
 MAYFLY-SJU is the sparse stream join unit of a sparse tensor accelerator. It takes operand A and B fibers on two 512-bit AXI4-Stream ports, eight elements a beat, and returns the intersection or the union of their coordinates with both values on one 512-bit AXI4-Stream port, four results a beat. Four hardened join lanes (`mayfly_lane`) sit around a top level (`mayfly_sju`) that holds the AHB-Lite register file, the dispatcher with its transfer queues, the output merge with its staging memories, and the port strips. The target is ASAP7 at 1.125 GHz (888.9 ps) with 42 SRAM macros.
 
-![top of run 16 after its clock tree](doc/images/mayfly_sju_tree.png)
+![routed top of run 17](doc/images/mayfly_sju_routed.png)
 
-The top of run 16 after its clock tree, which run 17 repeats cell for cell on this commit's flow: the four lanes in two columns (east column mirrored), the operand ingress in the west strip with A in its north half and B in its south half, the egress in the east strip, the spine with the dispatcher's transfer queues, the merge and the six memories (the descriptor table and one staging memory at the south edge, a staging pair below the channel's band and one at the north edge), and the crossing buffers in their repeater stations in the bands and corridors; the clock buffers spread over the spine include the 544 clock gates into which the tree stage splits the feeds' and queues' 42. The routed lane (run 10) is in `doc/images/mayfly_lane_routed.png`, and the last routed top, run 12 on the RTL before the intake change, in `doc/images/mayfly_sju_routed.png`.
+The routed top of run 17 after its ECO stage: the four lanes in two columns (east column mirrored), the operand ingress in the west strip with A in its north half and B in its south half, the egress in the east strip, and the spine with the dispatcher's transfer queues, the merge along its east side, the six memories and the clock buffers. The routed lane (run 10) is in `doc/images/mayfly_lane_routed.png`, and the top after its clock tree in `doc/images/mayfly_sju_tree.png`.
 
 **Status.** The lane is signed off; the top is not.
 
 - **Lane.** `signoff run signoff/mayfly_lane.toml --record` gives SIGNOFF PASS with 28 checks at commit `69b2538`, whose lane inputs this commit leaves unchanged, on run 10's layout, which the intake change leaves unchanged (the lane's netlist has the same md5), with the new bench and its mutants (`runs/signoff.csv`). `--release` gives SIGNOFF PASS with 29 checks, the record check included.
-- **Top.** Runs 14 to 17 follow run 13 on the same RTL (`runs/14_top_hold_and_gates.rst`, `runs/15_top_detail_route.rst`, `runs/17_top_grid_stacks.rst`). Runs 15 and 16 did not finish detailed routing: run 15 was stopped at 2,000 violations after fourteen iterations, and run 16 was cut off in its second iteration by a shutdown of the build machine. Their violations stood on M6 over the spine, where the grid's M5-to-M8 via stacks, 25 cuts tall under each 2 um M8 strap, closed every M6 track under the strap at each M5 strap. This commit's grid keeps eight cuts a stack (run 17): global route ends with zero overflow (run 16: 50) and -194.3 ps (run 16: -472.6 ps), and detailed routing reaches zero violations in 31 iterations (2 h 4 min on eight threads). The early VSS drop rises from 2.25% to 2.51% (an estimate). Its ECO stage repairs the routed top on its extracted wires (setup -231.3 to -56.1 ps, 179 slew and load buffers, hold left at -24.2 ps) and routes the changed nets again; with the nets of the changed cells' neighbours, 31,478 nets, that reroute began at 59,754 violations, fell to 8,004 in its second iteration and had not finished at this commit, so the top has no final database, GDS or sign-off run. The listed misses are in `signoff/pending`.
+- **Top.** Run 17 (`runs/17_top_grid_stacks.rst`) is the first top on the full-rate RTL with a final database and GDS. Its detailed route reaches zero violations; its ECO stage repairs the routed top on its extracted wires, reroutes 23,312 nets to two violations (one short inside `u_lane2`), and its fix round routes that net again to zero. `signoff run signoff/mayfly_sju.toml --record` on it gives SIGNOFF FAIL (run 17 built by the flow of commit `8247daf`, the RTL of `579d8c2`): it passes placement, size, structure, design, grid, crossings, equivalence, parasitics, corners, macros, the bench, power and coverage, and misses setup at SS (-451.3 ps, 1,332 endpoints) on buffers that the ECO stage sized without parasitics, hold by 14.5 ps at SS (2 endpoints behind `m_r_tready`) and 7.5 ps at FF (4 endpoints), 258 slew pins (up to 2.03 ns on the merge's clock-gate test enables), one load pin, IR (VDD 2.31%, VSS 2.46% against 2.0%, estimates), and routing, LVS and DRC where the port pins meet the edge straps (136 routing shorts, one LVS short, 312 DRC markers). Clocks failed only on a stale pending row. Port skew and clock slew are met. The listed misses, with their causes and next fixes, are in `signoff/pending`.
 - **Function.** Every bench run passes, including the intake's; the intersection at the full feed gives 3.9844 results a cycle against 3.98 and the workload 3.9914.
 
 RTL freeze was declared at `aed0971`; the changes after it, each with its reason, are listed under Freeze below. Figures name their runs; figures that rest on the typical-only SRAM views or on the SRAM power estimates are estimates.
@@ -18,34 +18,37 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 888.9 ps | lane met at sign-off (+2.3 ps at SS); top -142.1 ps at SS after the tree on the clock gates' enables (the RTL decides them in the cycle that consumes a beat), and -527.9 ps at the end of the global-route stage on the route's detours to the egress slices and the east lanes' operand inputs; this commit's flow -70.7 ps after the tree, -194.3 ps at the end of the global-route stage, and on the routed top's extracted wires -231.3 ps before the ECO stage's repair and -56.1 ps after it, with 359 endpoints left, the worst on the feeds' clock-gate enables (run 17); not signed off | lane 10, top 15, 17 |
-| hold at SS and FF, every mode | no violation | lane met (+3.7 ps at FF, an estimate on the typical-only memory views); top -3.8 ps in `func` after the tree's repair (5,697 hold buffers, placement parasitics), and -2.5 ps with 3 hold buffers on this commit's flow after the tree; -24.2 ps after the ECO stage on the routed top's extracted wires, on the egress's registers behind `m_r_tready`, whose setup also misses (run 17); not signed off | 10, 15, 17 |
-| clock slew at TT, port-register skew | 60 ps, 44.4 ps | lane 56.3 ps and 29.6 ps; top not measured on a routed run (the strips 646.3 and 651.7 ps at SS at the tree of run 16, an estimate) | 10, 16 |
+| core clock | 888.9 ps | lane met at sign-off (+2.3 ps at SS); top at sign-off on run 17's final database -451.3 ps at SS (1,332 of 27,432 endpoints), -147.3 ps at TT, -6.0 ps at FF, on the lanes' outputs into the merge behind buffers that the ECO stage sized without parasitics, and on the transfer queues' entries; the ECO stage's repair had read -56.1 ps on its estimate; not signed off | lane 10, top 17 |
+| hold at SS and FF, every mode | no violation | lane met (+3.7 ps at FF, an estimate on the typical-only memory views); top at sign-off on run 17's final database -14.5 ps at SS (2 endpoints behind `m_r_tready`) and -7.5 ps at FF (4 endpoints on the transfer queues' entries), in both modes; not signed off | 10, 17 |
+| clock slew at TT, port-register skew | 60 ps, 44.4 ps | lane 56.3 ps and 29.6 ps; top at sign-off on run 17's final database 55.8 ps, and port skew 37.2 ps at SS, 29.8 ps at TT, 28.1 ps at FF; met | 10, 17 |
 | lane cells | locked plan 28,500 (estimate 24,000) | 28,433 after synthesis | 10 |
 | top cells | locked plan 34,000 (estimate 15,000) | 50,568 after synthesis, 45,678 without buffers and ties (the size check's count), under the ceiling of 51,000 | 13 |
 | lane utilization | 47% at the start, within 1.5 points | 47.43% at the floorplan | 04 |
 | top utilization (spine and port strips) | 52% at the start, within 1.5 points | 51.9% by the floorplan's count, 53.2% by the project's check with taps and scan flops | 13 |
 | die outline | lane at most 18,340 um2, top at most 112,800 um2, about 1.7 to 1 | lane 177.77 x 103.14 um (18,335 um2); top 450.47 x 250.29 um (112,748 um2), 1.80 to 1 | 10, 13 |
 | channel between lanes | at most 12 um | 11.87 um | 13 |
-| SLVT share | at most 28% | lane 7.2% (final), top 22.5% after the tree (run 13's netlist, G3), whole unit 12.1% | 10, 13 |
-| static IR drop at the workload's power | lane 0.4%, top 2.0% | lane VDD 0.284%, VSS 0.338%; top VDD 2.10%, VSS 3.02% on run 12 (estimates on the SRAM power figures); early on run 17's placement VDD 2.10%, VSS 2.51% (vectorless, each lane one current source at its centre, an estimate; run 16 with 25-cut stacks 2.10% and 2.25%) | 10, 12, 17 |
-| static IR drop at 1.25 times | 0.5% lane, 2.5% top, 3% summed | lane VDD 0.36%, VSS 0.42% (estimate); top not measured on a routed run | 10 |
-| DRC, LVS, routing, antennas | no error | lane passes; top: run 17's detailed route ends with zero router violations (run 15 was stopped at 2,000); sign-off DRC, LVS and antennas not run on it | 10, 17 |
+| SLVT share | at most 28% | lane 7.2% (final), top 24.95% (run 17 final, 17,178 of 68,840 cells), whole unit 13.0% (`scripts/slvt_share.tcl`) | 10, 17 |
+| static IR drop at the workload's power | lane 0.4%, top 2.0% | lane VDD 0.284%, VSS 0.338%; top at sign-off on run 17's final database VDD 2.31% (at `u_lane2`) and VSS 2.46% (at `u_staging_ram3`), estimates on the SRAM power figures; not met | 10, 17 |
+| static IR drop at 1.25 times | 0.5% lane, 2.5% top, 3% summed | lane VDD 0.36%, VSS 0.40%; top VDD 2.89%, VSS 3.06%; summed 3.25% and 3.46% (`make ir-scaled` on run 17's final database, estimates); not met | 10, 17 |
+| DRC, LVS, routing, antennas | no error | lane passes; top at sign-off on run 17's final database: routing 136 shorts, LVS one short, DRC 312 markers in 240 of 1,196 windows, all where the 0.3 um port pins meet the edge straps' via stacks and foot on the west and south edges; the router reports zero violations; antennas not applicable (the kit has no antenna rules); not met | 10, 17 |
 | results a cycle, dense unions of 1, 2, 8, 512 windows | at least 3.98 | 3.9914 | bench `test=workload` |
 | results a cycle, intersection at the full feed | at least 3.98 | 3.9844 | bench `test=intersect_rate` |
 | mask read to first result | at most 13 cycles | 12 | `tests/latency_tb.sv` |
 | coverage, lines and branches | 90% | top 99.06% and 98.54% | `signoff --only coverage` |
 | mutants caught, all / control | 85% / 70% | lane 26 of 30 and 18 of 20; top 30 of 30 and 18 of 20 | `signoff --only mutants` |
-| memory BIST on all 42 macros | passes, and fails on an injected fault | passes on RTL (`test=bist`), and `test=bist_stuck` flags exactly the six faulted macros; on final netlists only for run 12 | bench, 12 |
-| scan chains | at most 1,000 flops, one domain each | lane 8 chains of 609 to 616 flops; the top has 16 chains for its 12,498 flops (about 830 a chain); `make scan-shift` passed on run 12's netlists, not run since | 12 |
+| memory BIST on all 42 macros | passes, and fails on an injected fault | passes on RTL (`test=bist`), and `test=bist_stuck` flags exactly the six faulted macros; `make bist-gates` passes all 42 on run 17's final netlists | bench, 17 |
+| scan chains | at most 1,000 flops, one domain each | lane 8 chains of 609 to 616 flops; the top has 16 chains of its own (at most 827 flops); `make scan-shift` passes all 48 chains of run 17's final netlists | 17 |
 | no control output unknown after reset | none | none (four-state Icarus, unit and lane; the dispatcher in Yosys's elaborated form) | `make four-state` |
 
 ## Open items
 
-- The top of this commit is not signed off. Run 17 routes it to zero router violations; its ECO stage's reroute of the 31,478 nets around its repairs began at 59,754 violations, fell to 8,004 in its second iteration and had not finished at this commit, so there is no final database, GDS or sign-off run of it. The ECO stage's 1 um neighbour margin, added after its first route stopped on DRT-1231 at an untouched neighbour's pin, rips up a third of the top; it is to be narrowed to the changed nets and, on DRT-1231, the named cell's neighbours. Its sign-off, flat timing, scaled IR, scan shift and gate-level BIST are not run, and their last results are run 12's on the old RTL.
-- Setup misses at SS on the enables of the feeds' and transfer queues' clock gates: -142.1 ps after the tree with the gates split by place, from -194.4 ps unsplit. The enable cone (the job queue's pointer or `segment_open`, the job start, the segment open, the transfer write and the beat pop, 690 ps at SS) is decided in the cycle that consumes the beat, and the gates' clock pins stand 100 to 200 ps ahead of the registers that launch it. Closing it needs a registered enable, an RTL change after freeze.
-- The grid's M5-to-M8 stacks keep eight cuts, not 25, so that M6 keeps most of its tracks under the M8 straps (run 17: zero overflow, against 50 on run 16). The fewer cuts raise the early VSS drop from 2.25% to 2.51% (an estimate), at the edge memories; more cuts there is the next grid change.
-- Timing repair on the global route's parasitics stalled on a congested route (runs 13, 14 and E3b), so the global-route stage repairs slew on placement estimates only and leaves timing to the ECO stage, which repairs slew, load, setup and hold on the routed top's extracted wires (run 17: setup -231.3 to -56.1 ps, 359 endpoints left). Its buffering fails on the nets that it has changed, which have no parasitics until they are routed again (EST-0027).
+- The top is not signed off. On run 17's final database, `signoff run --record` gives SIGNOFF FAIL with 22 checks passed; its misses stand in `signoff/pending`, and clocks failed only on a pending row that this commit removes.
+- Setup: -451.3 ps at SS on 1,332 endpoints. The ECO stage sized its slew buffers on nets that had no parasitics (EST-0027), so that buffers such as `u_merge/wire10257` (a BUFx2 behind `u_lane2/out_keep[3]`, 73.2 fF) are far too small once routed, and the 23,312 rerouted nets are longer than before. Next: a second ECO round on the final SPEF, where every net has parasitics, rerouting only the nets it changes.
+- Slew: 258 pins at SS, up to 2.03 ns on the merge's result-gate test enables behind one BUFx16f whose net spans 140 um; same cause and fix.
+- Setup misses on the enables of the feeds' and transfer queues' clock gates: the enable cone is decided in the cycle that consumes the beat. Closing it needs a registered enable, an RTL change after freeze.
+- Hold: -14.5 ps at SS on two registers behind `m_r_tready` and -7.5 ps at FF on four transfer-queue entries; flat timing reads about 5 ps worse.
+- Edge pins against the grid: the port pins reach 0.3 um into the die and meet the edge straps' via stacks on the west edge and their foot on the south edge, which gives 136 routing shorts, one LVS short and 312 DRC markers. Fix at the floorplan.
+- IR: VDD 2.31% and VSS 2.46% against 2.0% (estimates). The eight-cut M5-to-M8 stacks that opened M6 for routing raised the drop; more cuts over the edge memories is the next grid change.
 - The aspect stays at 1.80: at the frozen area and 52% utilization the spine takes the width that the corridors gave up.
 - One-window segments leave the lane's mask-ring memory without functional traffic, and they slow sparse intersections with one common element a window from about 1.0 to 0.62 results a cycle (design review I4). Four lane mutants are equivalent at the top for that reason.
 
@@ -57,7 +60,7 @@ RTL freeze was declared at commit `aed0971`. Changes after it, each with its rea
 |---|---|---|
 | full-rate intake: one-window segments through two transfer queues per operand, a four-beat feed | design review S1 (intersection at 2.0 results a cycle against 4), reviewed before its RTL (design review, intake section) | bench `test=intersect_rate` (3.9844) and nine intake runs |
 | descriptor valid bits in core-domain flops | design review S6 (an unwritten descriptor could read valid after power-up or BIST) | bench `test=descriptor_valid`, `test=bist_stuck` |
-| sixteen top scan chains | the intake's 6,152 flops, at most 1,000 flops a chain | `make scan-shift` (on the next routed top) |
+| sixteen top scan chains | the intake's 6,152 flops, at most 1,000 flops a chain | `make scan-shift` (passes on run 17's final netlists) |
 
 ## Layout of the repository
 
