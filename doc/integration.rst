@@ -13,9 +13,9 @@ Every timing figure rests on the SRAM macros' typical-only Liberty views, which 
 Outline and pins
 ----------------
 
-The measured figures on this page come from run 12, the last routed top, whose RTL precedes the full-rate intake. Run 15, on this release's RTL, is not signed off. Its outline is 450.468 x 250.29 um (112,748 um2), its west and east pins keep the spans below, and its south pins, 96 of them for the 48 scan chains among them, spread under its 60.75 um spine from 196.86 to 255.61 um.
+The measured figures on this page come from run 17, the routed top of this release's RTL, which is not signed off (``signoff/pending``). Where a figure is still run 12's, on the RTL before the full-rate intake, the row says so. Run 17's outline is 450.468 x 250.29 um (112,748 um2), its west and east pins keep the spans below, and its south pins, 96 of them for the 48 scan chains among them, spread under its 60.75 um spine from 196.86 to 255.61 um. Its port pins reach 0.3 um in from the edge and meet the edge straps' via stacks and foot on the west and south edges (136 routing shorts and one LVS short at sign-off), so the pin depth is to change at the floorplan.
 
-The unit is 450.522 x 250.29 um (112,761 um2), 1.80 to 1, with its origin at the lower left corner. The abstract obstructs M1 to M9 over the whole outline. Signal pins sit on the die edge, 0.3 um deep, on M4 and M6 on the west and east edges and on M5 and M7 on the south edge. Positions below are measured along the edge from the lower left corner in the routed DEF of run 12.
+Run 12's unit was 450.522 x 250.29 um (112,761 um2), 1.80 to 1, with its origin at the lower left corner, as is run 17's. The abstract obstructs M1 to M9 over the whole outline. Signal pins sit on the die edge, 0.3 um deep, on M4 and M6 on the west and east edges and on M5 and M7 on the south edge. Positions below are measured along the edge from the lower left corner in the routed DEF of run 12.
 
 .. list-table::
    :header-rows: 1
@@ -58,27 +58,27 @@ Clocks
      - FF
      - source
    * - ``core_clk``
-     - 439.1 ps
-     - 340.6 ps
-     - 284.8 ps
-     - unit views of run 12, no driver on the clock port
+     - 512.2 ps
+     - 393.9 ps
+     - 325.6 ps
+     - unit views of run 17, no driver on the clock port
    * - ``hclk``
-     - 68.2 ps
-     - 52.4 ps
-     - 43.4 ps
-     - unit views of run 12
+     - 66.4 ps
+     - 50.9 ps
+     - 42.1 ps
+     - unit views of run 17
    * - ``core_clk``
-     - 507.4 ps
-     - 384.0 ps
-     - 315.0 ps
-     - sign-off of run 12, ``BUFx2_ASAP7_75t_R`` on the clock port
+     - 668.4 ps
+     - 479.8 ps
+     - 378.4 ps
+     - sign-off of run 17, mean of the port registers, ``BUFx2_ASAP7_75t_R`` on the clock port
    * - ``hclk``
-     - 102.6 ps
-     - 73.1 ps
-     - 56.6 ps
-     - sign-off of run 12
+     - 100.4 ps
+     - 71.5 ps
+     - 55.3 ps
+     - sign-off of run 17, mean of the port registers
 
-The 16 units' clock trees are balanced by the accelerator. The unit's tree holds its port registers within 44.4 ps of their common mean (sign-off of run 12 passes at SS, and misses at TT and FF by up to 6.1 ps, listed in ``signoff/pending``). In scan shift both clocks run at 100 MHz from their own ports.
+The 16 units' clock trees are balanced by the accelerator. The unit's tree holds its port registers within 44.4 ps of their common mean (sign-off of run 17: 37.2 ps at SS, 29.8 ps at TT, 28.1 ps at FF). In scan shift both clocks run at 100 MHz from their own ports.
 
 Resets
 ------
@@ -156,4 +156,4 @@ A unit placed at ``(x, y)`` without rotation sits on an accelerator bump grid of
 Test
 ----
 
-The unit has 40 scan chains of at most 1,000 flops (32 through the lanes, 7 through the top's ``core_clk`` flops and one through its ``hclk`` flops). ``make scan-shift`` passes on every chain of the final netlists of run 12. The memory BIST of all 42 macros is started and read through the register file, and ``make bist-gates`` passes on the final netlists of run 12 with its lanes of run 10.
+The unit has 48 scan chains of at most 1,000 flops (32 through the lanes, 15 through the top's ``core_clk`` flops and one through its ``hclk`` flops). ``make scan-shift`` passes on every chain of the final netlists of run 17. The memory BIST of all 42 macros is started and read through the register file, and ``make bist-gates`` passes on the final netlists of run 17 with its lanes of run 10.

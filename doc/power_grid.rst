@@ -147,18 +147,18 @@ Static drop of both rails at 1.25 times the power of the peak workload. Every fi
 
 .. figure:: images/ir_lane_vdd.png
 
-   ``VDD`` drop of the lane, from the sign-off ``ir`` check of lane run 10 at the workload's power (48.22 mW, ``u_lane0`` joining a dense segment), scaled by 1.25. Worst 2.24 mV (0.36%) against the lane's 0.5%.
+   ``VDD`` drop of the lane, from ``make ir-scaled`` on the sign-off ``ir`` run of lane run 10 at 1.25 times its workload power (47.71 mW, ``u_lane0`` joining a dense segment). Worst 2.27 mV (0.36%) against the lane's 0.5%. An estimate on the SRAM power figures.
 
 .. figure:: images/ir_lane_vss.png
 
-   ``VSS`` drop of the lane, from the same run. Worst 2.66 mV (0.42%) against 0.5%.
+   ``VSS`` drop of the lane, from the same run. Worst 2.53 mV (0.40%) against 0.5%.
 
 .. figure:: images/ir_sju_vdd.png
 
-   ``VDD`` drop of the top, from ``make ir-scaled-sju IR_POWER=vectorless`` on the final database of top run 12, with the top's cells at a vectorless activity of 0.2, the top's memories at their estimates and each lane at the sign-off power of lane run 10. It was drawn before sign-off's power check ran at the top, so the map is not at the workload's measured power, and it shows run 12's grid and placement, not run 13's. Worst 27.93 mV (4.43%) at the north end of the west port strip, against the top's 2.5%. The dots mark the ``VDD`` sources.
+   ``VDD`` drop of the top, from ``make ir-scaled`` on the final database of top run 17 at 1.25 times sign-off's workload power (269.82 mW: the top's cells 37.68 mW, its six memories 41.30 mW at their estimates, the four lanes 190.84 mW). Worst 18.24 mV (2.89%) at the centre of ``u_lane2``, where the lane's current enters the top's grid, against the top's 2.5%. An estimate. The dots mark the ``VDD`` sources.
 
 .. figure:: images/ir_sju_vss.png
 
-   ``VSS`` drop of the top, from the same run. Worst 26.27 mV (4.17%) at the same corner, against 2.5%.
+   ``VSS`` drop of the top, from the same run. Worst 19.28 mV (3.06%) at the north staging memories (``u_staging_ram3``), against 2.5%.
 
-``make ir-maps`` draws the four pictures with ``scripts/ir_map.py`` from the node voltages of the sign-off run of the lane (``build/signoff/mayfly_lane/ir``) and of ``make ir-scaled`` at the top (``build/own_checks/ir_scaled/sju``). The top's pictures above were drawn with ``IR_MAP_TOP_DIR`` pointing at the vectorless run and ``IR_MAP_TOP_RUN`` naming it.
+``make ir-maps`` draws the four pictures with ``scripts/ir_map.py`` from the node voltages of the sign-off run of the lane (``build/signoff/mayfly_lane/ir``) and of ``make ir-scaled`` at the top (``build/own_checks/ir_scaled/sju``). 

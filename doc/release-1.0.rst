@@ -3,7 +3,7 @@ MAYFLY-SJU release 1.0
 
 Release 1.0 hands MAYFLY-SJU, the sparse stream join unit, to the accelerator's top-level team as a hard macro for 16 placements. The package is written by ``make handoff`` and listed in the hand-off reference. The grid is described in the power grid reference, the remaining margins in the margin note, and the placement, timing and power connection in the integration notes.
 
-**Release 1.0 is not signed off.** The lane is; the top of this release's RTL, with the full-rate intake, reaches detailed routing in run 15, whose router was stopped at 2,000 violations after fourteen iterations, and is not signed off, so its layout checks are not run and its hand-off views are not written from it. The last routed top (run 12) has the RTL from before the intake change.
+**Release 1.0 is not signed off.** The lane is. The top of this release's RTL, with the full-rate intake, is routed, streamed and judged by the sign-off command (run 17), and misses setup, hold, slew, IR, and the routing, LVS and rule checks at its west and south edges, as listed below.
 
 Release
 -------
@@ -16,13 +16,13 @@ Release
    * - version
      - 1.0
    * - commit whose runs this release reports
-     - ``fc30b22`` for the top's run 17 (flow to detailed routing; the ECO stage's wider reroute comes after it); the RTL is that of run 13 (``579d8c2``)
+     - ``8247daf`` for the top's run 17 (the flow that built its final database; the pending list and records follow in later commits); the RTL is that of run 13 (``579d8c2``)
    * - lane run
-     - run 10 after its hold ECO (layout); its sign-off repeated on this release's bench and RTL (run 13 in ``runs/signoff.csv``)
+     - run 10 after its hold ECO (layout); its sign-off repeated on this release's bench and RTL
    * - top run
-     - run 17, routed to zero router violations; its ECO stage's reroute had not finished, so it has no final database, GDS or sign-off run (runs 15 and 16, with 25-cut grid stacks, did not finish detailed routing)
+     - run 17: detailed route to zero router violations, ECO stage and its fix round, final database and GDS with the lanes merged
    * - hand-off package
-     - not built for this release: ``make handoff`` needs the top's final database
+     - ``make handoff`` on run 17's final database and lane run 10: 20 files with their checksums; the views of a top that is not signed off
 
 Sign-off verdicts
 -----------------
@@ -39,11 +39,15 @@ Sign-off verdicts
      - SIGNOFF PASS, 28 checks recorded; with ``--release``, SIGNOFF PASS with 29 checks (the record check included)
      - 13 (layout of run 10)
    * - top (``mayfly_sju``)
-     - ``signoff run signoff/mayfly_sju.toml``
-     - not run: the top of this release is not signed off
-     - 15
+     - ``signoff run signoff/mayfly_sju.toml --record``
+     - SIGNOFF FAIL: 22 checks pass; routing, IR, DRC, LVS, slack and electrical fail as listed; clocks failed only on a pending row that was then removed (port skew and clock slew pass)
+     - 17
+   * - top (``mayfly_sju``)
+     - ``signoff run signoff/mayfly_sju.toml --release``
+     - RELEASE_VERDICT
+     - 17
 
-The project's own checks:
+The project's own checks on run 17's final netlists and sign-off's parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -53,16 +57,19 @@ The project's own checks:
      - result
    * - memory BIST of all 42 macros in simulation, and a failing run with injected faults
      - bench ``test=bist`` and ``test=bist_stuck``; ``make bist-gates`` on final netlists
-     - RTL passes and the faulted macros are flagged; final netlists only for run 12
+     - RTL passes and the faulted macros are flagged; ``make bist-gates`` passes all 42 macros on run 17's netlists
    * - scan shift through every chain
      - ``make scan-shift``
-     - run 12 passes; not run on run 15
+     - passes: the lane's 8 chains and the unit's 48
    * - flat timing of the unit, both modes, SS and FF
      - ``make flat-timing``
-     - fails on run 12; not run on run 15
+     - fails: setup -459.6 ps at SS, hold -19.4 ps at SS and -12.5 ps at FF
    * - static IR at 1.25 times on both rails and both levels
      - ``make ir-scaled``
-     - lane passes (run 10, an estimate); the top is not measured on run 15
+     - lane passes (VDD 0.36%, VSS 0.40%); the top fails (VDD 2.89%, VSS 3.06% against 2.5%; added 3.25% and 3.46% against 3.0%); estimates
+   * - SLVT share
+     - ``scripts/slvt_share.tcl``
+     - passes: top 24.95%, lane 7.17%, the unit 13.0%
    * - four-state check of the unit after reset
      - ``make four-state``
      - passes
@@ -73,9 +80,11 @@ The project's own checks:
 Open items
 ----------
 
-These are listed in ``signoff/pending`` with their figures:
+These are listed in ``signoff/pending`` with their figures and next fixes:
 
-- Setup misses by 56.1 ps at SS on the routed top's extracted wires after the ECO stage's repair (run 17; 231.3 ps before it), on the enables of the feeds' clock gates, which the RTL decides in the cycle that consumes a beat, and on the transfer queues' entries; closing the first needs a registered enable. Hold misses by 24.2 ps behind ``m_r_tready``.
-- The top is routed with zero router violations (run 17) and has no final database: the ECO stage's reroute had not finished at this release's commit, and sign-off has not judged the top.
-- The top's drop, last signed off on run 12, is 2.10% on ``VDD`` and 3.02% on ``VSS`` against 2.0%; the early estimate on run 17's placement is 2.10% and 2.51%, the eight-cut grid stacks costing the ground rail 0.26 points.
-- Every timing figure rests on the SRAM macros' typical-only views, and every IR figure on the SRAM power estimates.
+- Setup misses by 451.3 ps at SS on 1,332 endpoints: the ECO stage sized its slew buffers on nets without parasitics, so that the lanes' outputs into the merge and the transfer queues' entries are slow once routed. The enables of the feeds' clock gates also need a registered enable, an RTL change after freeze.
+- Hold misses by 14.5 ps at SS behind ``m_r_tready`` and by 7.5 ps at FF on four transfer-queue entries.
+- 258 slew pins at SS, up to 2.03 ns on the merge's clock-gate test enables, and one load pin.
+- The port pins reach 0.3 um into the die and meet the edge straps' via stacks and foot on the west and south edges: 136 routing shorts, one LVS short and 312 DRC markers.
+- The top's drop is 2.31% on ``VDD`` and 2.46% on ``VSS`` against 2.0% at the workload's power, and 2.89% and 3.06% at 1.25 times.
+- Every timing figure rests on the SRAM macros' typical-only views, and every power and IR figure on the SRAM power estimates.

@@ -239,7 +239,7 @@ Sign-off
 
 Power and IR rest on the SRAM power estimates, and paths through the memories on their typical-only views.
 
-The routing shorts, the LVS short and the DRC markers share one cause. The port pins reach 0.3 um in from the die edge. On the west edge, the VSS M5 strap at x 0.192 to 0.408 um has an M2-to-M5 via stack at every rail, and an M4 pin on a track that meets a rail overlaps the stack's M4 pad (136 pins). On the south edge, the M5 VSS straps reach down to y 0.258 um, over the first rail, and three M5 pins (``haddr[11]``, ``hrdata[10]``, ``hrdata[28]``) on their tracks overlap or abut their foot by 42 nm, which joins them to VSS in the traced layout. The router reported none of it. The fix belongs to the floorplan: pins shallower than the straps' foot and stacks, or the first straps moved in from the edges.
+The routing shorts, the LVS short and the DRC markers share one cause. The port pins reach 0.3 um in from the die edge. On the west edge, the VSS M5 strap at x 0.192 to 0.408 um has an M2-to-M5 via stack at every rail, and an M4 pin on a track that meets a rail overlaps the stack's M4 pad (136 pins). On the south edge, the M5 VSS straps reach down to y 0.258 um, over the first rail, and three M5 pins (``haddr[11]``, ``hrdata[10]``, ``hrdata[28]``) on their tracks overlap or abut their foot by 42 nm, which joins them to VSS in the traced layout. The router reported none of it. The fix belongs to the floorplan: pins shallower than the straps' foot and stacks, or the first straps moved in from the edges. The commit after this record sets the top's ``pin_depth`` to 0.15 um; a floorplan and grid of that flow (``3_pdn.odb`` in a build folder of its own) has no pin that touches a supply shape or via on its layer, where run 17's final database has 341 such contacts, counted by an ad hoc script that takes each supply via's outline on both its layers. It has not been routed.
 
 Own checks on the final netlists and sign-off's parasitics:
 

@@ -47,7 +47,7 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 - Slew: 258 pins at SS, up to 2.03 ns on the merge's result-gate test enables behind one BUFx16f whose net spans 140 um; same cause and fix.
 - Setup misses on the enables of the feeds' and transfer queues' clock gates: the enable cone is decided in the cycle that consumes the beat. Closing it needs a registered enable, an RTL change after freeze.
 - Hold: -14.5 ps at SS on two registers behind `m_r_tready` and -7.5 ps at FF on four transfer-queue entries; flat timing reads about 5 ps worse.
-- Edge pins against the grid: the port pins reach 0.3 um into the die and meet the edge straps' via stacks on the west edge and their foot on the south edge, which gives 136 routing shorts, one LVS short and 312 DRC markers. Fix at the floorplan.
+- Edge pins against the grid: run 17's port pins reach 0.3 um into the die and meet the edge straps' via stacks on the west edge and their foot on the south edge, which gives 136 routing shorts, one LVS short and 312 DRC markers. This commit's flow makes the top's pins 0.15 um deep; at its grid stage no pin touches a supply shape (an ad hoc count, against 341 pin-shape contacts on run 17's final database). That flow has not been routed yet, so run 17's figures stand.
 - IR: VDD 2.31% and VSS 2.46% against 2.0% (estimates). The eight-cut M5-to-M8 stacks that opened M6 for routing raised the drop; more cuts over the edge memories is the next grid change.
 - The aspect stays at 1.80: at the frozen area and 52% utilization the spine takes the width that the corridors gave up.
 - One-window segments leave the lane's mask-ring memory without functional traffic, and they slow sparse intersections with one common element a window from about 1.0 to 0.62 results a cycle (design review I4). Four lane mutants are equivalent at the top for that reason.
