@@ -44,7 +44,7 @@ Sign-off verdicts
      - 17
    * - top (``mayfly_sju``)
      - ``signoff run signoff/mayfly_sju.toml --release``
-     - RELEASE_VERDICT
+     - SIGNOFF FAIL: 24 checks pass, clocks and the record check among them (the recorded figures match); routing, IR, DRC, LVS, slack and electrical fail, the items of the pending list, which a release may not leave open
      - 17
 
 The project's own checks on run 17's final netlists and sign-off's parasitics:

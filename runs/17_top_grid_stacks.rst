@@ -252,4 +252,6 @@ Own checks on the final netlists and sign-off's parasitics:
 What was not run
 ----------------
 
-Sign-off's rule deck ran on 240 of the die's 1,196 windows, as it draws them; the rest are not checked. No second ECO round was run on the final SPEF. RELEASE_PLACEHOLDER
+Sign-off's rule deck ran on 240 of the die's 1,196 windows, as it draws them; the rest are not checked. No second ECO round was run on the final SPEF.
+
+With the stale clocks row removed, ``signoff run signoff/mayfly_sju.toml --release --out build/signoff/mayfly_sju_release -j 11`` (40 minutes) gives SIGNOFF FAIL with 24 checks passed, clocks and the record check among them, and routing, IR, DRC, LVS, slack and electrical failed, the six items of the pending list, with the same figures as the recorded run.

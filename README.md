@@ -9,7 +9,7 @@ The routed top of run 17 after its ECO stage: the four lanes in two columns (eas
 **Status.** The lane is signed off; the top is not.
 
 - **Lane.** `signoff run signoff/mayfly_lane.toml --record` gives SIGNOFF PASS with 28 checks at commit `69b2538`, whose lane inputs this commit leaves unchanged, on run 10's layout, which the intake change leaves unchanged (the lane's netlist has the same md5), with the new bench and its mutants (`runs/signoff.csv`). `--release` gives SIGNOFF PASS with 29 checks, the record check included.
-- **Top.** Run 17 (`runs/17_top_grid_stacks.rst`) is the first top on the full-rate RTL with a final database and GDS. Its detailed route reaches zero violations; its ECO stage repairs the routed top on its extracted wires, reroutes 23,312 nets to two violations (one short inside `u_lane2`), and its fix round routes that net again to zero. `signoff run signoff/mayfly_sju.toml --record` on it gives SIGNOFF FAIL (run 17 built by the flow of commit `8247daf`, the RTL of `579d8c2`): it passes placement, size, structure, design, grid, crossings, equivalence, parasitics, corners, macros, the bench, power and coverage, and misses setup at SS (-451.3 ps, 1,332 endpoints) on buffers that the ECO stage sized without parasitics, hold by 14.5 ps at SS (2 endpoints behind `m_r_tready`) and 7.5 ps at FF (4 endpoints), 258 slew pins (up to 2.03 ns on the merge's clock-gate test enables), one load pin, IR (VDD 2.31%, VSS 2.46% against 2.0%, estimates), and routing, LVS and DRC where the port pins meet the edge straps (136 routing shorts, one LVS short, 312 DRC markers). Clocks failed only on a stale pending row. Port skew and clock slew are met. The listed misses, with their causes and next fixes, are in `signoff/pending`.
+- **Top.** Run 17 (`runs/17_top_grid_stacks.rst`) is the first top on the full-rate RTL with a final database and GDS. Its detailed route reaches zero violations; its ECO stage repairs the routed top on its extracted wires, reroutes 23,312 nets to two violations (one short inside `u_lane2`), and its fix round routes that net again to zero. `signoff run signoff/mayfly_sju.toml --record` on it gives SIGNOFF FAIL (run 17 built by the flow of commit `8247daf`, the RTL of `579d8c2`): it passes placement, size, structure, design, grid, crossings, equivalence, parasitics, corners, macros, the bench, power and coverage, and misses setup at SS (-451.3 ps, 1,332 endpoints) on buffers that the ECO stage sized without parasitics, hold by 14.5 ps at SS (2 endpoints behind `m_r_tready`) and 7.5 ps at FF (4 endpoints), 258 slew pins (up to 2.03 ns on the merge's clock-gate test enables), one load pin, IR (VDD 2.31%, VSS 2.46% against 2.0%, estimates), and routing, LVS and DRC where the port pins meet the edge straps (136 routing shorts, one LVS short, 312 DRC markers). Clocks failed only on a stale pending row, since removed; port skew and clock slew are met. `--release` on the same database gives SIGNOFF FAIL with 24 checks passed and the six pending items failed: the release is not signed off. The listed misses, with their causes and next fixes, are in `signoff/pending`.
 - **Function.** Every bench run passes, including the intake's; the intersection at the full feed gives 3.9844 results a cycle against 3.98 and the workload 3.9914.
 
 RTL freeze was declared at `aed0971`; the changes after it, each with its reason, are listed under Freeze below. Figures name their runs; figures that rest on the typical-only SRAM views or on the SRAM power estimates are estimates.
