@@ -7,9 +7,9 @@ source flow/mayfly_sju/setup.tcl
 set flow_scan_free 1
 set ::clock_tree_built 1
 
-# The stage runs in two rounds, each on the database that the one before routed (rules.mk): ECO_INPUT names
-# that database and ECO_STAGE this round's results. Round 1 repairs the detailed route, and round 2 repairs
-# round 1's result again, on wires that are all extracted.
+# The stage runs in three rounds, each on the database that the one before routed (rules.mk): ECO_INPUT names
+# that database and ECO_STAGE this round's results. Round 1 repairs the detailed route, and rounds 2 and 3
+# repair the round before again, on wires that are all extracted.
 set eco_input $::env(ECO_INPUT)
 set eco_stage $::env(ECO_STAGE)
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
@@ -318,10 +318,11 @@ proc trim_edge_pins {depth} {
   return [dict values $nets]
 }
 
-# Round 2 only. Sign-off, one corner at a time, read run 17's port paths to u_egress up to 14.5 ps short of hold
-# at SS, which the two-corner sessions of the flow did not show (m_r_tready to u_egress/count[0]). The registers
-# that capture an interface or scan input are held to eco_port_hold_margin (ps) of hold uncertainty, above the
-# SDC's 8 ps, for this repair only; sign-off reads the SDC alone.
+# Round 3 only. Sign-off read run 17's and run 18's port paths to u_egress up to 14.5 ps short of hold at SS
+# (m_r_tready to u_egress/count[0]). The registers that capture an interface or scan input are held to
+# eco_port_hold_margin (ps) of hold uncertainty, above the SDC's 8 ps, for this repair only; sign-off reads the
+# SDC alone. Their names hold brackets, which get_pins reads as a pattern, so they are escaped: in run 18's
+# round 2 the unescaped names matched nothing and the margin did not take effect.
 set eco_port_hold_margin 23
 proc add_port_hold_margin {uncertainty} {
   set clock_pins [dict create]
@@ -351,18 +352,151 @@ proc add_port_hold_margin {uncertainty} {
   if {[dict size $clock_pins] == 0} {
     error "eco: no register captures an input port"
   }
-  set_clock_uncertainty -hold $uncertainty [get_pins [dict keys $clock_pins]]
+  set pins {}
+  foreach name [dict keys $clock_pins] {
+    lappend pins [get_pins [string map {[ {\[} ] {\]}} $name]]
+  }
+  if {[llength [concat {*}$pins]] != [dict size $clock_pins]} {
+    error "eco: [llength [concat {*}$pins]] of [dict size $clock_pins] register clock pins found"
+  }
+  set_clock_uncertainty -hold $uncertainty [concat {*}$pins]
   puts "eco: hold uncertainty of $uncertainty ps on [dict size $clock_pins] registers that capture an input port"
+}
+
+# Round 3 only. The slew and load repair aims 20% under the slew limit and 10% under the load limits (percent),
+# since nets that run 18's round 2 routed again came out longer than their extracted wires (u_merge/net10221:
+# 82 fF over 86 um, 1.48 ns of slew).
+set eco_slew_margin 20
+set eco_cap_margin 10
+
+# A buffer placed at (x, y) um that takes the given load pins off their net onto a net of its own.
+proc add_buffer {master_name name net loads x y} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no cell $master_name"
+  }
+  set buffer [odb::dbInst_create [block] $master $name]
+  set output [odb::dbNet_create [block] ${name}_net]
+  $output setSigType [$net getSigType]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [dbu $x] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Round 3 only. The nets that reach the clock gates' test enables in u_merge spanned 128 and 139 um from one
+# BUFx16f in run 18 (24 and 28 loads), with up to 2.03 ns of slew at SS, and the repair's buffering failed on
+# them (RSZ-0075). They hold one value in each mode, so a chain of buffers costs no timing: loads within
+# eco_chain_span (um) of the driver stay, and each further group of loads within that span of its nearest load
+# gets a buffer that also drives the next group's.
+set eco_chain_span 30.0
+set eco_chain_buffer BUFx4f_ASAP7_75t_R
+proc test_enable_nets {span} {
+  set nets [dict create]
+  foreach inst [[block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$net getTermBBox]
+    if {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin]) > [dbu $span]} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+proc pin_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc chain_buffers {net span} {
+  set reach [dbu $span]
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "eco: test-enable net [$net getName] has no driving cell"
+  }
+  # loads by distance from the driver
+  lassign [pin_point $driver] dx dy
+  set sorted {}
+  foreach iterm $loads {
+    lassign [pin_point $iterm] x y
+    lappend sorted [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+  }
+  set sorted [lsort -integer -index 0 $sorted]
+  set groups {}
+  set group {}
+  set start 0
+  foreach entry $sorted {
+    lassign $entry distance iterm x y
+    if {$distance <= $reach} {
+      continue
+    }
+    if {[llength $group] == 0 || $distance - $start > $reach} {
+      if {[llength $group]} {
+        lappend groups $group
+      }
+      set group {}
+      set start $distance
+    }
+    lappend group $entry
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+  # from the far end, so that each buffer also takes the next group's buffer
+  set name [$net getName]
+  set next_input {}
+  set index [llength $groups]
+  foreach group [lreverse $groups] {
+    incr index -1
+    set pins $next_input
+    set sum_x 0; set sum_y 0
+    foreach entry $group {
+      lassign $entry distance iterm x y
+      lappend pins $iterm
+      incr sum_x $x; incr sum_y $y
+    }
+    set x [um [expr {$sum_x / [llength $group]}]]
+    set y [um [expr {$sum_y / [llength $group]}]]
+    set buffer_name test_enable_[regsub -all {[^A-Za-z0-9]} $name _]_$index
+    set buffer [add_buffer $::eco_chain_buffer $buffer_name $net $pins $x $y]
+    set next_input [list [$buffer findITerm A]]
+  }
+  puts "eco: test-enable net $name, [llength $loads] loads, [llength $groups] chain buffers"
 }
 
 global_route -start_incremental
 if {$eco_round == 2} {
   set trimmed_nets [trim_edge_pins $eco_pin_depth]
+}
+if {$eco_round == 3} {
+  report_checks -path_delay min -corner SS -through [get_ports m_r_tready] -format end -group_path_count 5
   add_port_hold_margin $eco_port_hold_margin
   report_checks -path_delay min -corner SS -through [get_ports m_r_tready] -format end -group_path_count 5
   report_checks -path_delay min -corner FF -through [get_ports m_r_tready] -format end -group_path_count 5
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  foreach net [test_enable_nets $eco_chain_span] {
+    chain_buffers $net $eco_chain_span
+  }
+} else {
+  repair_design
 }
-repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $grt_repair_iterations
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 unset_dont_use [get_lib_cells $hold_cells]
