@@ -37,18 +37,25 @@ proc strip_access_list {access_list} {
   set reach [dbu 1.0]
   set channel [open $access_list]
   foreach name [split [string trim [read $channel]] "\n"] {
-    # the router prints names with their brackets escaped, as the database may or may not hold them
-    set plain [string map {"\\" ""} $name]
-    set inst [[block] findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [[block] findInst $plain]
-    }
+    # The router prints names with their brackets escaped, as the database may or may not hold them (run 19:
+    # u_dispatcher/u_feed_b/entry\[1099\]$_DFF_P_/D, whose cell the database holds escaped).
+    set candidates [list $name [string map {"\\" ""} $name]]
+    set inst NULL
     set iterm NULL
-    if {$inst eq "NULL"} {
-      set slash [string last / $plain]
-      set inst [[block] findInst [string range $plain 0 [expr {$slash - 1}]]]
+    foreach candidate $candidates {
+      set inst [[block] findInst $candidate]
       if {$inst ne "NULL"} {
-        set iterm [$inst findITerm [string range $plain [expr {$slash + 1}] end]]
+        break
+      }
+    }
+    if {$inst eq "NULL"} {
+      foreach candidate $candidates {
+        set slash [string last / $candidate]
+        set inst [[block] findInst [string range $candidate 0 [expr {$slash - 1}]]]
+        if {$inst ne "NULL"} {
+          set iterm [$inst findITerm [string range $candidate [expr {$slash + 1}] end]]
+          break
+        }
       }
     }
     if {$inst eq "NULL"} {
