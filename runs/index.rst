@@ -276,3 +276,13 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - router 0 (round 2: 42,505 after the first iteration, 0 after 36); sign-off routing, LVS and DRC pass
      - die 450.47 x 250.29 um
      - ``18_top_second_eco.rst``
+   * - 20
+     - top, grid variants on run 18's final database, for IR only
+     - grid rebuilt and early IR; no route
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - early IR from 2.13% and 2.56% (run 18's grid) to 1.57% and 1.94% (M5 at 0.9 um, full stacks over the memories, M7 over the lanes at 1.5 um); on the workload's power the lanes stay at 2.08% and 2.10% (estimates)
+     - ``20_grid_variants.rst``
