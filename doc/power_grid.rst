@@ -140,6 +140,11 @@ What the accelerator connects
 
 The accelerator's top places its bump pads over the unit's bump sites above and connects each pad to the M9 straps of its rail under it, ``VDD`` and ``VSS`` alternating as above. The unit's M9 straps are its only supply connection. The M1, M2 and M8 shapes that the abstract also lists under ``VDD`` and ``VSS`` are inside the unit and need no connection. M8 and M9 over the unit carry the unit's power only, so the accelerator routes no signal across the unit below the pad layer.
 
+Grid variants
+-------------
+
+The grid above misses the top's share of 2.0% at the workload's power. Run 20 rebuilt it on run 18's routed top with ``scripts/grid_variant.tcl`` and measured each variant's drop (estimates, ``runs/20_grid_variants.rst``). More cuts help only in the stacks over the memories, and the denser M5 is the larger lever: M5 straps at 0.9 um pitch with 25-cut stacks over the memories bring the spine under the share (early script 1.60% and 1.97%). Under the workload's power the lanes then set both rails at about 2.3%, and M7 straps over the lanes at 1.5 um pitch take them to 2.08% and 2.10%, still over 2.0%. The lanes' feed needs a further step, and the denser M5 closes about 945 of the spine's 1,475 M5 tracks, against about 315 now. No variant has been routed or checked with the deck.
+
 IR maps
 -------
 

@@ -276,6 +276,16 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - router 0 (round 2: 42,505 after the first iteration, 0 after 36); sign-off routing, LVS and DRC pass
      - die 450.47 x 250.29 um
      - ``18_top_second_eco.rst``
+   * - 19
+     - top, run 18's routed top with a third ECO round (20% slew margin, buffer chains on the test-enable nets)
+     - third round's repair; its route in progress
+     - -66.0 ps (round 3's repair, its own reading)
+     - 
+     - -21.4 ps at SS (the repair's reading, ``u_egress/count[0]``)
+     - 0
+     - router 149 after the second attempt's 14th iteration
+     - die 450.47 x 250.29 um
+     - ``19_top_third_eco.rst``
    * - 20
      - top, grid variants on run 18's final database, for IR only
      - grid rebuilt and early IR; no route
