@@ -8,11 +8,11 @@ Diagnosis
 
 Run 18's sign-off left these misses that a round on the routed top can reach:
 
-- Slew. 168 pins at SS. The worst are the clock gates' test enables in ``u_merge`` (up to 2.03 ns), on two nets that one BUFx16f drives over 128 and 139 um to 24 and 28 loads. Round 2's repair tried to buffer them and failed (RSZ-0075). Next come single-load nets of the merge that round 2 routed again with long detours (``u_merge/net10221``: 82.2 fF and 14.1 kOhm for pins 86 um apart, 1.48 ns at ``u_merge/_4774_/B2``), and 19 pins on the clock port's own net (0.38 to 0.42 ns at the root buffers' inputs).
+- Slew. 168 pins at SS. The worst are the clock gates' test enables in ``u_merge`` (up to 2.03 ns), on two nets, each driven by a BUFx16f, that span 128 and 139 um to 24 and 28 loads. Round 2's repair tried to buffer them and failed (RSZ-0075). Next come single-load nets of the merge that round 2 routed again with long detours (``u_merge/net10221``: 82.2 fF and 14.1 kOhm for pins 86 um apart, 1.52 ns at ``u_merge/_4774_/B2``), and 19 pins on the clock port's own net (0.38 to 0.42 ns at the root buffers' inputs).
 - Setup. The worst path (-184.0 ps) runs through that same detoured net: 494.7 ps of wire from ``u_merge/wire10274`` to ``u_merge/_4774_/B2``.
 - Hold. ``u_egress/count[0]`` reads -11.9 ps at SS with +20.1 ps of setup on the same input path, so that a delay cell at its input would break setup. Its clock leaf (``clkbuf_leaf_delay_9_04316``) is 84 ps later than the port budget's reference register.
 
-The session's extraction sets the same cut resistances as sign-off's (V1 to V3 17.2 ohm and so on, from the platform's ``setRC.tcl``): a SPEF of run 18's final database from the stage's extract step equals sign-off's ``SS.spef`` net for net, and the round's timing before repair (-184.0 ps) equals sign-off's.
+The session's extraction sets the same cut resistances as sign-off's (V1 to V3 17.2 ohm and so on, from the platform's ``setRC.tcl``): a SPEF of run 18's final database from the stage's extract step gives the same capacitance and resistance as sign-off's ``SS.spef`` on the five nets compared (the clock port's, a test-enable net, a crossing and two of the merge's), and the round's timing before repair (-184.0 ps) equals sign-off's.
 
 Change
 ------
@@ -68,8 +68,18 @@ The stage's retry then stopped at once, because it looked the cell up under the 
 .. code-block:: text
 
    iteration   0: 60,195 violations     iteration  10:  340
-   iteration   1:  9,617                iteration  11:  221
-   iteration   2:  5,975                iteration  13:  149
+   iteration   1:  9,617                iteration  12:  215
    iteration   3:  1,798                iteration  14:  152
+   iteration   5:    782                iteration  15:  141
 
-At the time of this record the second attempt was in its 15th iteration, 2 h 34 min in; the later iterations take 5 to 10 minutes each, against round 2's 36 iterations in 2 h 21 min. The round's final database and sign-off follow in the next section once the route ends.
+The later iterations took 5 to 10 minutes each, against round 2's 36 iterations in 2 h 21 min, and the second attempt still had 141 violations after its 15th iteration, 2 h 45 min in. At that pace it needed about two and a half hours more, past the end of the working session, so it was stopped and the machine given to the release run on run 18. The repaired database (``7_3_eco_repair.odb``) and the access list are kept in the build folder; the round's route starts again from them.
+
+Result
+------
+
+None yet: run 19 has no routed database, final database or sign-off, and run 18's figures stand. What the round has shown:
+
+- The slew and load repair on extracted wires finds 435 pins over 80% of the limit. The chains cover the 16 long test-enable nets, which the repairer's own buffering could not.
+- The setup repair in these sessions resizes, swaps and clones but never rebuffers (RSZ-0075 on every net), which leaves the detoured nets of the spine to sizing alone.
+- The route after a round of about 600 changed cells and 16,000 nets routed again takes longer each round (round 2: 2 h 21 min to zero; round 3: 141 violations after 2 h 45 min), and its DRT-1231 stops come on pins that the repair did not touch.
+- The hold margin step takes ``get_fanout`` of all inputs at once, which finds 12 registers where ``m_r_tready`` alone reaches 22: it should take the inputs one at a time.
