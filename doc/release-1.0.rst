@@ -44,8 +44,8 @@ Sign-off verdicts
      - 18
    * - top (``mayfly_sju``)
      - ``signoff run signoff/mayfly_sju.toml --release``
-     - SIGNOFF FAIL on run 17 (24 checks passed; routing, IR, DRC, LVS, slack and electrical failed, the items of its pending list); not run on run 18
-     - 17
+     - SIGNOFF FAIL: 27 checks pass, the record check among them; IR, slack and electrical fail, the items of the pending list (run 17: 24 passed, six failed)
+     - 18
 
 The project's own checks on run 18's final netlists and sign-off's parasitics:
 
@@ -86,7 +86,6 @@ These are listed in ``signoff/pending`` with their figures and next fixes:
 - Hold misses by 11.9 ps at SS behind ``m_r_tready`` and by 6.7 ps at FF from ``scan_in[36]`` into a transfer-queue entry.
 - 168 slew pins at SS, up to 2.03 ns on the merge's clock-gate test enables, and one load pin.
 - The top's drop is 2.31% on ``VDD`` and 2.46% on ``VSS`` against 2.0% at the workload's power, and 2.89% and 3.06% at 1.25 times. Run 20's grid variants bring the spine under the share, and the lanes' feed then sets both rails at 2.08% and 2.10% with the best variant (estimates); that grid needs a full rerun.
-- ``signoff run --release`` was not repeated on run 18.
 - A third ECO round (run 19) on run 18's routed top, with buffer chains on the long test-enable nets, was stopped in its route with 141 violations left and has no final database; its figures do not enter this note.
 - Every timing figure rests on the SRAM macros' typical-only views, and every power and IR figure on the SRAM power estimates.
 

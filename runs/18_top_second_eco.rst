@@ -159,4 +159,4 @@ Own checks on the final netlists and sign-off's parasitics:
 What was not run, and what was lost
 -----------------------------------
 
-``signoff run --release`` was not repeated on run 18. Run 18's repair did not run its hold margin as meant (see Change). While the sign-off ran, ``make sju-image-units`` was started without the build's thread count: since a thread count is part of each stage's stamp, it rebuilt the top's floorplan, grid, placement and tree stages on four threads before it was stopped in the tree's second step. The final database, the ECO rounds' databases, the detailed route and the sign-off run were untouched (the final database's md5 ``c57c7dd91f50b356968f01f2dbd00fb5`` is that of the sign-off run), but the build folder's stamps before the detailed route no longer describe run 18, so ``make`` there would rebuild the top from the floorplan. The picture targets now draw from the databases that stand and rebuild no stage.
+``signoff run signoff/mayfly_sju.toml --release -j 13`` on the same final database, run later with the pending list of commit ``a9c2e14`` (45 minutes), gives SIGNOFF FAIL with 27 checks passed, the record check among them; it fails IR, slack and electrical with the figures above, the items of the pending list. Run 18's repair did not run its hold margin as meant (see Change). While the sign-off ran, ``make sju-image-units`` was started without the build's thread count: since a thread count is part of each stage's stamp, it rebuilt the top's floorplan, grid, placement and tree stages on four threads before it was stopped in the tree's second step. The final database, the ECO rounds' databases, the detailed route and the sign-off run were untouched (the final database's md5 ``c57c7dd91f50b356968f01f2dbd00fb5`` is that of the sign-off run), but the build folder's stamps before the detailed route no longer describe run 18, so ``make`` there would rebuild the top from the floorplan. The picture targets now draw from the databases that stand and rebuild no stage.

@@ -268,7 +268,7 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - ``17_top_grid_stacks.rst``
    * - 18
      - top, run 17's routed top with a second ECO round (repair on extracted wires, port pins cut back to 0.15 um)
-     - final database and GDS after the second round; sign-off
+     - final database and GDS after the second round; sign-off, and ``--release`` (27 checks pass)
      - -83.7 ps (round 2's repair, its own reading); -184.0 ps at sign-off, -47.1 ps at TT
      - -29,667 ps (final report, ``func``); sign-off 720 endpoints missing
      - -11.9 ps at SS, -7.8 ps at TT and -6.7 ps at FF at sign-off

@@ -9,7 +9,7 @@ The routed top of run 18 after its ECO stage's two rounds: the four lanes in two
 **Status.** The lane is signed off; the top is not.
 
 - **Lane.** `signoff run signoff/mayfly_lane.toml --record` gives SIGNOFF PASS with 28 checks at commit `69b2538`, whose lane inputs this commit leaves unchanged, on run 10's layout, which the intake change leaves unchanged (the lane's netlist has the same md5), with the new bench and its mutants (`runs/signoff.csv`). `--release` gives SIGNOFF PASS with 29 checks, the record check included.
-- **Top.** Run 18 (`runs/18_top_second_eco.rst`) is run 17's routed top on the full-rate RTL with a second ECO round: repair on wires that are all extracted, and the port pins cut back to 0.15 um, clear of the edge straps; its route reaches zero violations. `signoff run signoff/mayfly_sju.toml --record` on it gives SIGNOFF FAIL (run 18 built by the flow of commit `4247144`, the RTL of `579d8c2`): routing, LVS and DRC now pass (run 17: 136 shorts, one LVS short and 312 DRC markers at the edge pins), and so do clocks, placement, size, structure, design, grid, crossings, equivalence, parasitics, corners, macros, the bench, power, coverage, RTL and the gate-level bench; it misses setup at SS (-184.0 ps on 720 endpoints, against run 17's -451.3 ps) and at TT (-47.1 ps, 1 endpoint), output setup by 3.5 ps, hold by 11.9 ps at SS (3 endpoints behind `m_r_tready`) and 6.7 ps at FF (2 endpoints), 168 slew pins (up to 2.03 ns on the merge's clock-gate test enables), one load pin, and IR (VDD 2.31%, VSS 2.46% against 2.0%, estimates, on run 17's grid), while DRC, like routing and LVS, now passes. Routing, LVS and DRC failed only on their pending rows, since removed; 23 checks pass. `--release` was not run on run 18; run 17's release run (SIGNOFF FAIL, 24 checks passed) is the last one. The release is not signed off; the listed misses, with their causes and next fixes, are in `signoff/pending`.
+- **Top.** Run 18 (`runs/18_top_second_eco.rst`) is run 17's routed top on the full-rate RTL with a second ECO round: repair on wires that are all extracted, and the port pins cut back to 0.15 um, clear of the edge straps; its route reaches zero violations. `signoff run signoff/mayfly_sju.toml --record` on it gives SIGNOFF FAIL (run 18 built by the flow of commit `4247144`, the RTL of `579d8c2`): routing, LVS and DRC now pass (run 17: 136 shorts, one LVS short and 312 DRC markers at the edge pins), and so do clocks, placement, size, structure, design, grid, crossings, equivalence, parasitics, corners, macros, the bench, power, coverage, RTL and the gate-level bench; it misses setup at SS (-184.0 ps on 720 endpoints, against run 17's -451.3 ps) and at TT (-47.1 ps, 1 endpoint), output setup by 3.5 ps, hold by 11.9 ps at SS (3 endpoints behind `m_r_tready`) and 6.7 ps at FF (2 endpoints), 168 slew pins (up to 2.03 ns on the merge's clock-gate test enables), one load pin, and IR (VDD 2.31%, VSS 2.46% against 2.0%, estimates, on run 17's grid), while DRC, like routing and LVS, now passes. Routing, LVS and DRC failed only on their pending rows, since removed; 23 checks pass. `signoff run --release` on run 18's final database (commit `a9c2e14`'s pending list) gives SIGNOFF FAIL with 27 checks passed; it fails IR, slack and electrical, the items of the pending list. The release is not signed off; the listed misses, with their causes and next fixes, are in `signoff/pending`.
 - **Function.** Every bench run passes, including the intake's; the intersection at the full feed gives 3.9844 results a cycle against 3.98 and the workload 3.9914.
 
 RTL freeze was declared at `aed0971`; the changes after it, each with its reason, are listed under Freeze below. Figures name their runs; figures that rest on the typical-only SRAM views or on the SRAM power estimates are estimates.
@@ -42,7 +42,7 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 
 ## Open items
 
-- The top is not signed off. On run 18's final database, `signoff run --record` gives SIGNOFF FAIL with 23 checks passed; its misses (IR, slack, electrical) stand in `signoff/pending`, and routing, LVS and DRC failed only on pending rows that this commit removes.
+- The top is not signed off. On run 18's final database, `signoff run --record` gives SIGNOFF FAIL with 23 checks passed, and `--release` 27; its misses (IR, slack, electrical) stand in `signoff/pending`.
 - Setup: -184.0 ps at SS on 720 endpoints and -47.1 ps at TT on one. The second ECO round took the worst slack from -451.3 ps, mostly by sizing and threshold swaps on extracted wires, and its repair stopped at -83.7 ps in its own reading, with no buffer inserted. The worst paths are the lanes' outputs into the merge's staging write data, the transfer queues' paths into the lanes' operand inputs (28 and 29 levels) and the merge's result-gate enables. Next: fewer levels on the queues' read path and a registered clock-gate enable, RTL changes after freeze.
 - Slew: 168 pins at SS, up to 2.03 ns on the merge's result- and input-gate test enables, behind one BUFx16f whose net spans 140 um; the round's buffering failed on it (RSZ-0075). Next: buffers along that net, in the ECO stage or as a buffer tree at placement.
 - Hold: -11.9 ps at SS on three registers behind `m_r_tready`, whose clock leaf stood 86 ps later than the port's reference register in run 17's report, and -6.7 ps at FF from `scan_in[36]`. Round 2's extra hold margin for the registers that capture an input did not take effect (its required time stayed at the SDC's); flat timing (`make flat-timing` on run 18) reads hold about 7 ps worse than sign-off, -19.4 ps at SS and -13.8 ps at FF, and setup -223.9 ps at SS on paths that cross into a lane.
