@@ -72,7 +72,7 @@ The stage's retry then stopped at once, because it looked the cell up under the 
    iteration   3:  1,798                iteration  14:  152
    iteration   5:    782                iteration  15:  141
 
-The later iterations took 5 to 10 minutes each, against round 2's 36 iterations in 2 h 21 min, and the second attempt still had 141 violations after its 15th iteration, 2 h 45 min in. At that pace it needed about two and a half hours more, past the end of the working session, so it was stopped and the machine given to the release run on run 18. The repaired database (``7_3_eco_repair.odb``) and the access list are kept in the build folder; the round's route starts again from them.
+The later iterations took 5 to 10 minutes each, against round 2's 36 iterations in 2 h 21 min, and the second attempt still had 141 violations after its 15th iteration, 2 h 45 min in. At that pace it needed about two and a half hours more than the time left, so it was stopped and the machine given to the release run on run 18. The repaired database (``7_3_eco_repair.odb``) and the access list are kept in the build folder; the round's route starts again from them.
 
 Result
 ------
