@@ -76,6 +76,9 @@ The project's own checks on run 18's final netlists and sign-off's parasitics:
    * - the hand-off checks on their bad inputs
      - ``make handoff-selftest``
      - pass
+   * - continuous integration from a clean clone
+     - ``.ci/run`` (``make ci``)
+     - passes all nine steps in 18 min 39 s at commit ``06d6a35``, with a detailed route sharing the machine
 
 Open items
 ----------
