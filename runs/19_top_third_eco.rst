@@ -74,6 +74,24 @@ The stage's retry then stopped at once, because it looked the cell up under the 
 
 The later iterations took 5 to 10 minutes each, against round 2's 36 iterations in 2 h 21 min, and the second attempt still had 141 violations after its 15th iteration, 2 h 45 min in. At that pace it needed about two and a half hours more than the time left, so it was stopped and the machine given to the release run on run 18. The repaired database (``7_3_eco_repair.odb``) and the access list are kept in the build folder; the round's route starts again from them.
 
+Route again
+-----------
+
+The route was started again from the same inputs: the kept repaired database (``7_3_eco_repair.odb``, the 22:05 write of the repair whose log is quoted above) and the first attempt's access list, on eight threads, with the stage's committed steps. It followed the stopped attempt's counts exactly through its 15th iteration, as a run on a pinned thread count should, and went on:
+
+.. code-block:: text
+
+   iteration  15: 141 violations     iteration  21:  59
+   iteration  16: 133                iteration  25:  61
+   iteration  17: 337                iteration  26:  54
+   iteration  18: 108                iteration  28:  51
+   iteration  19:  94                iteration  41:  23
+   iteration  20:  62
+
+It was stopped after its 41st iteration with 23 violations, 5 h 30 min after it started, to land within the working session: from the 21st iteration on the count stayed between 23 and 61, with iterations of 1 to 12 minutes. Run 19 still has no routed database, and run 18's figures stand.
+
+Diagnosis. The round changed 609 cells, whose own nets number about 1,200, but 15,957 nets lost their wires: 14,741 of them belong to cells within 1 um of a changed cell, the guard that run 17's first ECO route added after DRT-1231 stopped it on an untouched neighbour's pin. Round 2 stripped 13,649 nets for 327 changed cells and took 2 h 21 min to zero; round 1, 23,312 for 1,110 cells. Each round since has routed a tenth to a fifth of the top's nets again, and from the 11th iteration on, most iterations' time was set by one or two busy workers (cpu time over elapsed 1.1 to 1.9 on eight threads in 25 of the 31). The retry on DRT-1231 now finds a pin under its escaped or plain name and strips the nets around it alone (commit ``c8ec1f8``), so the blanket guard can go: the next round strips only the nets of changed cells and lets the retry handle a pin left without access.
+
 Result
 ------
 
@@ -81,5 +99,5 @@ None yet: run 19 has no routed database, final database or sign-off, and run 18'
 
 - The slew and load repair on extracted wires finds 435 pins over 80% of the limit. The chains cover the 16 long test-enable nets, which the repairer's own buffering could not.
 - The setup repair in these sessions resizes, swaps and clones but never rebuffers (RSZ-0075 on every net), which leaves the detoured nets of the spine to sizing alone.
-- The route after a round of about 600 changed cells and 16,000 nets routed again takes longer each round (round 2: 2 h 21 min to zero; round 3: 141 violations after 2 h 45 min), and its DRT-1231 stops come on pins that the repair did not touch.
-- The hold margin step takes ``get_fanout`` of all inputs at once, which finds 12 registers where ``m_r_tready`` alone reaches 22: it should take the inputs one at a time.
+- The route after a round of about 600 changed cells and 16,000 nets routed again takes longer each round (round 2: 2 h 21 min to zero; round 3: 23 violations after 41 iterations of the second start, 5 h 30 min in), and its DRT-1231 stops come on pins that the repair did not touch. Most of the stripped nets belong to neighbours of changed cells: the next round strips only the changed cells' own nets.
+- The hold margin step takes ``get_fanout`` of all inputs at once, which finds 12 registers where ``m_r_tready`` alone reaches 22: it should take the inputs one at a time. That alone does not mend ``count[0]``: the hold repair already read it 21.4 ps short without the margin and left it (RSZ-0064), since a delay on its input path costs the setup that the same path has (+20.1 ps at sign-off). The register's clock leaf, 84 ps later than the port budget's reference register, is the cause, and the fix belongs to the clock tree stage.

@@ -278,12 +278,12 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - ``18_top_second_eco.rst``
    * - 19
      - top, run 18's routed top with a third ECO round (20% slew margin, buffer chains on the test-enable nets)
-     - third round's repair; route stopped after 15 iterations of its second attempt (141 violations), no final database
+     - third round's repair; route stopped twice (141 violations after 15 iterations; 23 violations after 41 iterations of the second start, 5 h 30 min in), no final database
      - -66.0 ps (round 3's repair, its own reading)
      - 
      - -21.4 ps at SS (the repair's reading, ``u_egress/count[0]``)
      - 0
-     - router 141 when stopped
+     - router 23 when stopped
      - die 450.47 x 250.29 um
      - ``19_top_third_eco.rst``
    * - 20

@@ -47,7 +47,7 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 - Slew: 168 pins at SS, up to 2.03 ns on the merge's result- and input-gate test enables, behind one BUFx16f whose net spans 140 um; the round's buffering failed on it (RSZ-0075). Next: buffers along that net, in the ECO stage or as a buffer tree at placement.
 - Hold: -11.9 ps at SS on three registers behind `m_r_tready`, whose clock leaf stood 86 ps later than the port's reference register in run 17's report, and -6.7 ps at FF from `scan_in[36]`. Round 2's extra hold margin for the registers that capture an input did not take effect (its required time stayed at the SDC's); flat timing (`make flat-timing` on run 18) reads hold about 7 ps worse than sign-off, -19.4 ps at SS and -13.8 ps at FF, and setup -223.9 ps at SS on paths that cross into a lane.
 - IR: VDD 2.31% and VSS 2.46% against 2.0% (estimates), on run 17's grid. Run 20's grid variants on the routed top (`runs/20_grid_variants.rst`) bring the spine under the share with M5 straps at 0.9 um pitch and full stacks over the memories, but the lanes then set both rails at about 2.3% on the workload's power, and 2.08% and 2.10% with M7 over them at 1.5 um pitch. The lanes' feed needs a further step, and the change needs a full rerun.
-- A third ECO round (run 19, `runs/19_top_third_eco.rst`) repairs run 18's routed top again with a 20% slew margin and buffer chains on the 16 long test-enable nets (-184.0 to -66.0 ps in its own reading); its route was stopped with 141 violations after 15 iterations of its second attempt, 2 h 45 min in, and is to be run again from the kept repaired database, so run 18's figures stand. Its repair inserts no buffer for setup (RSZ-0075 on every net, since the session times SPEF wires and builds no placement estimate), and its hold margin reached only 1 of the registers behind `m_r_tready`.
+- A third ECO round (run 19, `runs/19_top_third_eco.rst`) repairs run 18's routed top again with a 20% slew margin and buffer chains on the 16 long test-enable nets (-184.0 to -66.0 ps in its own reading); its route, started twice from the repaired database, was stopped both times before it reached zero (141 violations after 15 iterations; 23 violations after 41 iterations of the second start, 5 h 30 min in), so run 18's figures stand. The round stripped the wires of 15,957 nets for 609 changed cells, mostly neighbours within 1 um that a guard against DRT-1231 strips, and its late iterations ran on one or two threads; the next round strips only the changed cells' nets. Its repair inserts no buffer for setup (RSZ-0075 on every net, since the session times SPEF wires and builds no placement estimate), and its hold margin reached only 1 of the registers behind `m_r_tready`.
 - The ECO stage's round 2 cuts the port pins back to 0.15 um on the routed top; the floorplan still makes them 0.3 um deep, so that run 17's stages stand. Pins made 0.15 um deep at the floorplan are the cleaner form for the next full run.
 - The aspect stays at 1.80: at the frozen area and 52% utilization the spine takes the width that the corridors gave up.
 - One-window segments leave the lane's mask-ring memory without functional traffic, and they slow sparse intersections with one common element a window from about 1.0 to 0.62 results a cycle (design review I4). Four lane mutants are equivalent at the top for that reason.
