@@ -341,7 +341,13 @@ proc add_port_hold_margin {uncertainty} {
       lappend ports $port
     }
   }
-  foreach pin [get_fanout -from $ports -endpoints_only -flat] {
+  # one port at a time: run 19's round 3 took the whole list in one get_fanout and found 12 registers, where
+  # m_r_tready alone reaches 22
+  set endpoints {}
+  foreach port $ports {
+    lappend endpoints {*}[get_fanout -from $port -endpoints_only -flat]
+  }
+  foreach pin $endpoints {
     set cell [get_cells -quiet -of_objects $pin]
     if {[llength $cell] != 1} {
       continue
@@ -545,53 +551,59 @@ puts "eco: $changed cells new, resized or moved"
 # Run 17's ECO route stopped in its first iteration with DRT-1231 on a flop's scan enable pin beside the moved
 # cells, whose net kept its old wire: the old wires of untouched neighbours can leave a pin no access point. The
 # nets of every cell within eco_neighbour_margin (um) of a new, resized or moved cell lose their wires too.
-set eco_neighbour_margin 1.0
+# Run 19's round 3 stripped 15,957 nets for 609 changed cells, 14,741 of them neighbours' nets, and its route
+# still had 23 violations after 41 iterations (5 h 30 min). The route's retry on DRT-1231 now strips the nets
+# around a pin left without access (strip_access_list, commit c8ec1f8), so from round 3 on the margin is 0 and
+# only the changed cells' nets lose their wires. Rounds 1 and 2 keep the 1 um with which run 19 made them.
+set eco_neighbour_margin [expr {$eco_round < 3 ? 1.0 : 0.0}]
 set margin [expr {round($eco_neighbour_margin * [[block] getDbUnitsPerMicron])}]
-set bin [expr {10 * [[block] getDbUnitsPerMicron]}]
-set changed_boxes [dict create]
-foreach inst [[block] getInsts] {
-  if {[unchanged $inst]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
-  # binned by the neighbours' centres, which lie within 3 um of their edges
-  set reach [expr {3 * [[block] getDbUnitsPerMicron]}]
-  for {set bx [expr {($x0 - $reach) / $bin}]} {$bx <= ($x1 + $reach) / $bin} {incr bx} {
-    for {set by [expr {($y0 - $reach) / $bin}]} {$by <= ($y1 + $reach) / $bin} {incr by} {
-      dict lappend changed_boxes "$bx,$by" [list $x0 $y0 $x1 $y1]
-    }
-  }
-}
 set neighbours 0
-foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set key "[expr {(([$box xMin] + [$box xMax]) / 2) / $bin}],[expr {(([$box yMin] + [$box yMax]) / 2) / $bin}]"
-  if {![dict exists $changed_boxes $key]} {
-    continue
-  }
-  set near 0
-  foreach near_box [dict get $changed_boxes $key] {
-    lassign $near_box x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      set near 1
-      break
+if {$margin > 0} {
+  set bin [expr {10 * [[block] getDbUnitsPerMicron]}]
+  set changed_boxes [dict create]
+  foreach inst [[block] getInsts] {
+    if {[unchanged $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    # binned by the neighbours' centres, which lie within 3 um of their edges
+    set reach [expr {3 * [[block] getDbUnitsPerMicron]}]
+    for {set bx [expr {($x0 - $reach) / $bin}]} {$bx <= ($x1 + $reach) / $bin} {incr bx} {
+      for {set by [expr {($y0 - $reach) / $bin}]} {$by <= ($y1 + $reach) / $bin} {incr by} {
+        dict lappend changed_boxes "$bx,$by" [list $x0 $y0 $x1 $y1]
+      }
     }
   }
-  if {!$near} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $touched [$net getName]]} {
-      dict set touched [$net getName] $net
-      incr neighbours
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set key "[expr {(([$box xMin] + [$box xMax]) / 2) / $bin}],[expr {(([$box yMin] + [$box yMax]) / 2) / $bin}]"
+    if {![dict exists $changed_boxes $key]} {
+      continue
+    }
+    set near 0
+    foreach near_box [dict get $changed_boxes $key] {
+      lassign $near_box x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        incr neighbours
+      }
     }
   }
 }
