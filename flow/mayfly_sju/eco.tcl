@@ -341,8 +341,7 @@ proc add_port_hold_margin {uncertainty} {
       lappend ports $port
     }
   }
-  # one port at a time: run 19's round 3 took the whole list in one get_fanout and found 12 registers, where
-  # m_r_tready alone reaches 22
+  # one port at a time, which is the documented use of get_fanout -from
   set endpoints {}
   foreach port $ports {
     lappend endpoints {*}[get_fanout -from $port -endpoints_only -flat]
@@ -352,13 +351,21 @@ proc add_port_hold_margin {uncertainty} {
     if {[llength $cell] != 1} {
       continue
     }
-    set inst [[block] findInst [get_full_name $cell]]
+    # The database may hold a register's name with its brackets escaped (u_egress/count\[0\]$_SDFF_PN0_), where
+    # the timer gives them plain: run 19's first repair of round 3 found only the 12 registers without brackets.
+    set name [get_full_name $cell]
+    foreach candidate [list $name [string map {[ {\[} ] {\]}} $name]] {
+      set inst [[block] findInst $candidate]
+      if {$inst ne "NULL"} {
+        break
+      }
+    }
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
       continue
     }
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        dict set clock_pins [$inst getName]/[[$iterm getMTerm] getName] 1
+        dict set clock_pins $name/[[$iterm getMTerm] getName] 1
       }
     }
   }
