@@ -326,61 +326,44 @@ proc trim_edge_pins {depth} {
 }
 
 # Round 3 only. Sign-off read run 17's and run 18's port paths to u_egress up to 14.5 ps short of hold at SS
-# (m_r_tready to u_egress/count[0]). The registers that capture an interface or scan input are held to
-# eco_port_hold_margin (ps) of hold uncertainty, above the SDC's 8 ps, for this repair only; sign-off reads the
-# SDC alone. Their names hold brackets, which get_pins reads as a pattern, so they are escaped: in run 18's
-# round 2 the unescaped names matched nothing and the margin did not take effect.
-set eco_port_hold_margin 23
+# (m_r_tready to u_egress/count[0]). For this repair only, the paths from the interface's data and handshake inputs
+# and the scan inputs are held to eco_port_hold_margin (ps) of hold uncertainty instead of the SDC's 8 ps: their
+# minimum input delay moves the difference earlier, so that no other path changes; sign-off reads the SDC alone.
+# Run 19's first repair of round 3 set the uncertainty on the capturing registers' clock pins, which reached 12
+# registers, since the database holds most names with their brackets escaped; found under both names they were
+# 1,046, and the uncertainty on their clock pins also tightened their scan-shift and internal paths, so that the
+# hold repair met 1,396 endpoints and stopped at -31.7 ps on a transfer queue's scan input.
+# On the inputs alone, 15 ps more takes round 3's hold violators from 6 to 220. The session already reads these
+# paths worse than sign-off read them on run 18's final database, which its final stage made from 7_3_eco2:
+# u_egress/count[0] at -21.4 ps at SS (sign-off -11.9 ps) and scan_in[36] into a transfer queue's scan input at
+# -9.3 ps at FF (sign-off -6.7 ps). The margin would add only buffers for the route to take, so it is left at the
+# SDC's 8 ps and the step does not run; both misses stay because a delay on their paths costs their setup.
+set eco_port_hold_margin 8
 proc add_port_hold_margin {uncertainty} {
-  set clock_pins [dict create]
-  # the interface's data and handshake inputs and the scan inputs; the resets and test controls, which reach
-  # every register, are left out
-  set ports {}
+  set extra [expr {$uncertainty - 8.0}]
+  # the resets and test controls, which reach every register, are left out; the AHB-Lite inputs and the last
+  # chain's input count from hclk, as in the SDC
+  set core_reference [at_mean_arrival core_clk]
+  set bus_reference [at_mean_arrival hclk]
+  set core_ports {}
+  set bus_ports {}
   foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ni {core_rst_n hresetn scan_en scan_mode}} {
-      lappend ports $port
-    }
-  }
-  # one port at a time, which is the documented use of get_fanout -from
-  set endpoints {}
-  foreach port $ports {
-    lappend endpoints {*}[get_fanout -from $port -endpoints_only -flat]
-  }
-  foreach pin $endpoints {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {[llength $cell] != 1} {
+    set name [get_full_name $port]
+    if {$name in {core_rst_n hresetn scan_en scan_mode}} {
       continue
     }
-    # The database may hold a register's name with its brackets escaped (u_egress/count\[0\]$_SDFF_PN0_), where
-    # the timer gives them plain: run 19's first repair of round 3 found only the 12 registers without brackets.
-    set name [get_full_name $cell]
-    foreach candidate [list $name [string map {[ {\[} ] {\]}} $name]] {
-      set inst [[block] findInst $candidate]
-      if {$inst ne "NULL"} {
-        break
-      }
-    }
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        dict set clock_pins $name/[[$iterm getMTerm] getName] 1
-      }
+    if {[regexp {^(hsel|haddr|htrans|hwrite|hsize|hwdata|hready|scan_in\[47\])} $name]} {
+      lappend bus_ports $port
+    } else {
+      lappend core_ports $port
     }
   }
-  if {[dict size $clock_pins] == 0} {
-    error "eco: no register captures an input port"
+  if {![llength $core_ports] || ![llength $bus_ports]} {
+    error "eco: [llength $core_ports] core and [llength $bus_ports] bus inputs found for the hold margin"
   }
-  set pins {}
-  foreach name [dict keys $clock_pins] {
-    lappend pins [get_pins [string map {[ {\[} ] {\]}} $name]]
-  }
-  if {[llength [concat {*}$pins]] != [dict size $clock_pins]} {
-    error "eco: [llength [concat {*}$pins]] of [dict size $clock_pins] register clock pins found"
-  }
-  set_clock_uncertainty -hold $uncertainty [concat {*}$pins]
-  puts "eco: hold uncertainty of $uncertainty ps on [dict size $clock_pins] registers that capture an input port"
+  set_input_delay {*}$core_reference -min [expr {-$extra}] $core_ports
+  set_input_delay {*}$bus_reference -min [expr {-$extra}] $bus_ports
+  puts "eco: hold margin of $extra ps on [llength $core_ports] core and [llength $bus_ports] bus inputs"
 }
 
 # Round 3 only. The slew and load repair aims 20% under the slew limit and 10% under the load limits (percent),
@@ -507,7 +490,9 @@ if {$eco_round == 2} {
 }
 if {$eco_round == 3} {
   report_checks -path_delay min -corner SS -through [get_ports m_r_tready] -format end -group_path_count 5
-  add_port_hold_margin $eco_port_hold_margin
+  if {$eco_port_hold_margin > 8} {
+    add_port_hold_margin $eco_port_hold_margin
+  }
   report_checks -path_delay min -corner SS -through [get_ports m_r_tready] -format end -group_path_count 5
   report_checks -path_delay min -corner FF -through [get_ports m_r_tready] -format end -group_path_count 5
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
