@@ -89,7 +89,8 @@ These are listed in ``signoff/pending`` with their figures and next fixes:
 - Hold misses by 11.9 ps at SS behind ``m_r_tready`` and by 6.7 ps at FF from ``scan_in[36]`` into a transfer-queue entry.
 - 168 slew pins at SS, up to 2.03 ns on the merge's clock-gate test enables, and one load pin.
 - The top's drop is 2.31% on ``VDD`` and 2.46% on ``VSS`` against 2.0% at the workload's power, and 2.89% and 3.06% at 1.25 times. Run 20's grid variants bring the spine under the share, and the lanes' feed then sets both rails at 2.08% and 2.10% with the best variant (estimates); that grid needs a full rerun.
-- A third ECO round (run 19) on run 18's routed top, with buffer chains on the long test-enable nets, was stopped in its route twice before it reached zero (141 violations after 15 iterations; 23 violations after 41 iterations of the second start, 5 h 30 min in) and has no final database; its figures do not enter this note.
+- A third ECO round (run 19) on run 18's routed top, with buffer chains on the long test-enable nets, did not reach zero in its route in three starts (23 violations after 41 iterations of the second; with only the changed cells' nets stripped, 685 after six iterations of the third, before a second DRT-1231) and has no final database; its figures do not enter this note.
+- Run 21 took the next full run's changes to global route only: port pins 0.15 um deep at the floorplan, run 20's grid c5, and a buffer at the clock port, which after the tree takes 135 ps off the insertion delay, clears the port net's slew and mends ``u_egress/count[0]``'s hold. Its global route on grid c5 left 46,020 of overflow, so that grid is not routable as it stands. It is not routed, and its figures do not enter this note.
 - Every timing figure rests on the SRAM macros' typical-only views, and every power and IR figure on the SRAM power estimates.
 
 Run 17's edge-pin faults (136 routing shorts, one LVS short, 312 DRC markers) are closed in run 18, whose routing, LVS and DRC checks pass.

@@ -50,7 +50,7 @@ Repair
 
 With the 20% margin the slew and load repair found 435 slew and 8 load violations, and sized 119 drivers and added 312 buffers. The chains took 28 buffers on 16 test-enable nets across the unit, not only the two in ``u_merge``, since every such net spans more than 30 um. The setup repair took the worst slack from -184.0 to -66.0 ps in its own reading by sizing (110 up, 77 threshold swaps), 20 clones and 73 pin swaps. It inserted no buffer: every attempt to rebuffer a net stopped with RSZ-0075, over a thousand times, because the session times the wires from the SPEF and builds no placement estimate from which the repairer makes its buffer trees. Hold repair added 61 buffers and left ``u_egress/count[0]`` (see below).
 
-The hold margin took effect on ``u_egress/result_ready`` (its required time rose by 15 ps, from 722.44 to 737.44 ps) but not on ``u_egress/count[0]`` or ``count[1]``, whose required time stayed at 725.46 ps. The step found 12 registers from all 1,257 inputs at once (``get_fanout -from`` the whole list), where ``m_r_tready`` alone reaches 22, ``count[0]`` among them. The step stays as run, and is listed. The session already reads ``count[0]`` 21.4 ps short of hold at SS with the SDC's own uncertainty, so the margin would not have changed its repair.
+The hold margin took effect on ``u_egress/result_ready`` (its required time rose by 15 ps, from 722.44 to 737.44 ps) but not on ``u_egress/count[0]`` or ``count[1]``, whose required time stayed at 725.46 ps. The step found 12 registers, where ``m_r_tready`` alone reaches 22, ``count[0]`` among them. The first reading of this record blamed ``get_fanout -from`` on the whole list of inputs; the cause, found when the round was run again, is that the step looked each register up in the database under the timer's plain name, and the database holds the names with brackets escaped (``u_egress/count\[0\]$_SDFF_PN0_``), so that only the 12 registers without brackets were found (round 2 found the same 12). The session already reads ``count[0]`` 21.4 ps short of hold at SS with the SDC's own uncertainty, so the margin would not have changed its repair.
 
 Route
 -----
@@ -92,12 +92,39 @@ It was stopped after its 41st iteration with 23 violations, 5 h 30 min after it 
 
 Diagnosis. The round changed 609 cells, whose own nets number about 1,200, but 15,957 nets lost their wires: 14,741 of them belong to cells within 1 um of a changed cell, the guard that run 17's first ECO route added after DRT-1231 stopped it on an untouched neighbour's pin. Round 2 stripped 13,649 nets for 327 changed cells and took 2 h 21 min to zero; round 1, 23,312 for 1,110 cells. Each round since has routed a tenth to a fifth of the top's nets again, and from the 11th iteration on, most iterations' time was set by one or two busy workers (cpu time over elapsed 1.1 to 1.9 on eight threads in 25 of the 31). The retry on DRT-1231 now finds a pin under its escaped or plain name and strips the nets around it alone (commit ``c8ec1f8``), so the blanket guard can go: the next round strips only the nets of changed cells and lets the retry handle a pin left without access.
 
+Third start: the changed cells' nets alone
+------------------------------------------
+
+The round was run again from round 2's database (``7_3_eco2``, its SPEF kept), with only the nets of new, resized or moved cells stripped (commit ``34b54d5``: the neighbour margin is 0 from round 3 on) and the port hold margin mended and then left at the SDC's 8 ps (below). The repair (829 s) changed 610 cells, one more than before, and stripped 1,218 nets, against 15,957:
+
+.. code-block:: text
+
+   eco: 610 cells new, resized or moved
+   eco: 0 nets of neighbouring cells routed again
+   eco: 1218 nets routed again
+
+Its setup and slew figures are those of the first repair: setup from -184.0 to -66.0 ps in the session's own reading (189 sized, 20 clones, 73 pin swaps, no buffer), 312 slew and load buffers, and 28 chain buffers on 16 test-enable nets. Without the margin the hold repair met 65 endpoints and left -18.1 ps on ``u_egress/g_data[1].u_slice/read_select[0]``. The route (``scripts/eco_route.sh``, eight threads) stopped twice on DRT-1231, each time on a pin that the repair had not touched, and its retry began again from the repaired database with the pin's surroundings stripped:
+
+.. code-block:: text
+
+   attempt 1: iteration 0: 32,511   1: 4,440   then DRT-1231 at u_dispatcher/u_feed_b/entry\[1099\]$_DFF_P_/D (52 min)
+   attempt 2: 63 nets around the pin stripped
+              iteration 0: 32,669   1: 4,435   2: 3,141   3: 1,442   4: 1,046   5: 685
+              then DRT-1231 at u_lane2/scan_out[7] (1 h 25 min)
+   attempt 3: 136 nets stripped; stopped in its first iteration
+
+The first two iterations took 20 to 22 minutes each, about the time that the first start's took with thirteen times as many nets stripped (31 and 29 minutes), and iteration 0 left half the violations (32,511 against 60,195). After that the counts ran close to the first start's (685 after the 6th iteration, against 782). The third attempt, which would have begun again from iteration 0, could not reach zero and leave time for sign-off in the working session, so it was stopped. Run 19 has no routed database, and run 18's figures stand.
+
+Diagnosis. Fewer stripped nets shorten the first iterations but not the run: an ECO route here costs about 40 minutes for its first two iterations whatever it strips, and each DRT-1231 throws the attempt away and starts again from the repaired database. Both stops came in a later iteration (the 3rd and the 7th), on pins whose own nets were not stripped: the first on the same flop pin as the first start's, the second on a lane's scan output. The access list grows by one pin an attempt. What would end this: a route that keeps its wires when it meets a pin without access (strip the pin's surroundings and route on from the routed state), or strip, before the first attempt, the surroundings of every pin that a previous attempt of the stage named (here two pins).
+
+The hold margin. Run again, the margin step found 1,046 registers instead of 12: it had looked each register up in the database under the timer's plain name, and the database holds the names with brackets escaped (commit ``599ea0f``). On all 1,046 registers' clock pins the 23 ps uncertainty also tightened their scan-shift and internal paths, and the hold repair met 1,396 endpoints and stopped at -31.7 ps on a transfer queue's scan input. Set on the inputs' minimum delay instead, so that only the port paths tighten, the 15 ps more takes the violators from 6 to 220 (a session on ``7_3_eco2``). That session reads the port paths worse than sign-off read them on run 18's final database, which the final stage made from ``7_3_eco2``: ``u_egress/count[0]`` at -21.4 ps at SS (sign-off -11.9 ps), and ``scan_in[36]`` into a transfer queue's scan input at -9.3 ps at FF (sign-off -6.7 ps). The margin would add only buffers, so it stays at the SDC's 8 ps and the step does not run (commit ``8921b41``).
+
 Result
 ------
 
-None yet: run 19 has no routed database, final database or sign-off, and run 18's figures stand. What the round has shown:
+None: run 19 has no routed database, final database or sign-off, and run 18's figures stand. What the round has shown:
 
 - The slew and load repair on extracted wires finds 435 pins over 80% of the limit. The chains cover the 16 long test-enable nets, which the repairer's own buffering could not.
 - The setup repair in these sessions resizes, swaps and clones but never rebuffers (RSZ-0075 on every net), which leaves the detoured nets of the spine to sizing alone.
-- The route after a round of about 600 changed cells and 16,000 nets routed again takes longer each round (round 2: 2 h 21 min to zero; round 3: 23 violations after 41 iterations of the second start, 5 h 30 min in), and its DRT-1231 stops come on pins that the repair did not touch. Most of the stripped nets belong to neighbours of changed cells: the next round strips only the changed cells' own nets.
-- The hold margin step takes ``get_fanout`` of all inputs at once, which finds 12 registers where ``m_r_tready`` alone reaches 22: it should take the inputs one at a time. That alone does not mend ``count[0]``: the hold repair already read it 21.4 ps short without the margin and left it (RSZ-0064), since a delay on its input path costs the setup that the same path has (+20.1 ps at sign-off). The register's clock leaf, 84 ps later than the port budget's reference register, is the cause, and the fix belongs to the clock tree stage.
+- The ECO route on the full top costs about 40 minutes for its first two iterations whether it strips 1,218 nets or 15,957, and after them its counts run alike (685 against 782 violations after six iterations). Stripping only the changed cells' nets halves the first count and no more. Each DRT-1231, which comes in a later iteration on a pin that the repair did not touch, throws the attempt away; round 3's starts, about 12 hours of routing in all, did not reach zero. Three ECO rounds on one routed top are more than the stage can route in a working session; the next full run takes its fixes at the tree stage (run 21) so that one round suffices.
+- The hold margin step found only the 12 registers whose names hold no brackets; found under both names, its uncertainty on their clock pins tightened their scan and internal paths too, and set on the inputs' delay it only adds buffers, since the session already reads the port paths worse than sign-off. It stays at the SDC's 8 ps. ``u_egress/count[0]`` is not mended by a margin: the hold repair already read it 21.4 ps short and left it (RSZ-0064), since a delay on its input path costs the setup that the same path has (+20.1 ps at sign-off). Its clock leaf, 84 ps later than the port budget's reference register, is the cause; run 21's port buffer, at the tree stage, takes 135 ps off every insertion delay, and its tree's hold repair mends the register (+4.9 ps).

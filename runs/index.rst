@@ -278,12 +278,12 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - ``18_top_second_eco.rst``
    * - 19
      - top, run 18's routed top with a third ECO round (20% slew margin, buffer chains on the test-enable nets)
-     - third round's repair; route stopped twice (141 violations after 15 iterations; 23 violations after 41 iterations of the second start, 5 h 30 min in), no final database
+     - third round's repair; route stopped three times (141 violations after 15 iterations; 23 after 41 iterations of the second start, 5 h 30 min in; with only the changed cells' 1,218 nets stripped, 685 after 6 iterations and a second DRT-1231), no final database
      - -66.0 ps (round 3's repair, its own reading)
      - 
      - -21.4 ps at SS (the repair's reading, ``u_egress/count[0]``)
      - 0
-     - router 23 when stopped
+     - router 23, then 685, when stopped
      - die 450.47 x 250.29 um
      - ``19_top_third_eco.rst``
    * - 20
@@ -296,3 +296,13 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - not run
      - early IR from 2.13% and 2.56% (run 18's grid) to 1.57% and 1.94% (M5 at 0.9 um, full stacks over the memories, M7 over the lanes at 1.5 um); on the workload's power the lanes stay at 2.08% and 2.10% (estimates)
      - ``20_grid_variants.rst``
+   * - 21
+     - top, run 18's netlist with pins 0.15 um deep, run 20's grid c5 and a buffer at the clock port (not in this commit's flow)
+     - global route (stopped in its repair)
+     - -2.9 ps (placement); -75.1 ps after the tree (-128.4 ps on the same placement without the port buffer)
+     - -16,338 ps after the tree (``func``)
+     - met after the tree (``u_egress/count[0]`` +4.9 ps)
+     - 46,020 (global route, 30 extra iterations)
+     - not run
+     - die 450.47 x 250.29 um, 51.9%
+     - ``21_top_next_trial.rst``

@@ -1,0 +1,75 @@
+Run 21: the next full run's changes, from the floorplan to global route
+=======================================================================
+
+Run 21 tries, on the full-rate RTL's synthesised netlist of run 18 (``1_synth.v`` copied, the same RTL), three changes that the open items ask for and that only a full run can make, and judges them at the tree and at global route before any of them goes into the committed flow. It runs on four threads, by hand with the stages' committed steps and environment (``flow/mayfly_sju/rules.mk``), in a build folder of its own, beside run 19's route. The changes are in ``runs/21_top_next_trial.patch`` (written by ``git diff`` against the flow of this commit, which does not hold them, so that its stages stay those of run 19).
+
+Changes
+-------
+
+- **Port pins 0.15 um deep at the floorplan** (``pin_depth``), as round 2 of the ECO stage cuts them on the routed top (run 18), so that no stage has to cut them back.
+- **The grid of run 20's variant c5**: M5 straps at 0.9 um pitch (2.7 um), 25-cut M5-to-M8 stacks over the memories, and M7 straps over the lanes at 1.5 um pitch with 0.206 um between the rails (2.0 um and 0.456 um). Run 20 measured it at 1.25 times the workload's power on run 18's routed top: lane and top added 2.96% (VDD) and 3.02% (VSS) against 3.0%, estimates.
+- **A buffer at the clock port** (``clkbuf_port``, the tree's root buffer cell), added at the end of the tree step, which takes the feeds' 18 first buffers and the tree's root off the port's net. The balance step holds the tree back on the buffer's net (``clknet_port``) instead of the port's.
+
+To tell the port buffer from the placement, run 21's placement also went through this commit's tree stage without the buffer (called 21a below).
+
+Placement and tree
+------------------
+
+Placement reads as run 16's to 19's: -2.9 ps and TNS -13.4 ps after detailed placement (run 17: -2.9 ps, -16.4 ps), utilization 51.9% at the floorplan. The tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - run 17 (this commit's flow)
+     - 21a (run 21's placement, no port buffer)
+     - run 21 (port buffer)
+   * - top registers' mean at SS
+     - 671.0 ps
+     - 671.1 ps
+     - 535.9 ps
+   * - leaf delay buffers
+     - 141 on 125 leaves
+     - 141 on 125 leaves
+     - 180 on 151 leaves
+   * - setup after the tree, ``func`` at SS
+     - -70.7 ps, TNS -15,732 ps
+     - -128.4 ps, TNS -46,638 ps
+     - -75.1 ps, TNS -16,338 ps
+   * - hold after the tree's repair
+     - -2.6 ps
+     - -12.4 ps (``u_egress/count[0]`` -9.7 ps left, RSZ-0064)
+     - met (``u_egress/count[0]`` +4.9 ps)
+   * - slew on the port's net at SS
+     - 358 ps at ``clkbuf_0_core_clk/A``
+     - 359 ps at ``clkbuf_0_core_clk/A``
+     - none over 320 ps
+   * - pins over the slew limit
+     - 270
+     - 268
+     - 242
+
+The port buffer takes 135 ps off every register's insertion delay at SS, since the port's net no longer carries 19 inputs behind the SDC's driving cell. With less insertion delay the derates cost less: on the same placement, setup after the tree goes from -128.4 to -75.1 ps, and the hold repair now mends ``u_egress/count[0]``, which no earlier run's repair could. The 242 remaining slew pins are the clock gates' test enables (up to 581 ps), which the ECO stage's chains take (run 19). The databases after the tree hold about 3,500 cells named ``hold*`` in run 17, 21a and run 21 alike, most of them on the dispatcher's scan inputs.
+
+Global route
+------------
+
+The global route on grid c5 did not converge. After its 30 extra iterations (1 h 45 min on four threads) it left 46,020 of overflow, most of it on M3, and 1,691,042 um of wire (run 17: no overflow and 1,179,968 um). It was stopped in its repair, whose timing (-4,149 ps) rests on the detoured routes:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2        990767   570157     57.55%         5 /  1 /  5344
+   M3       1038951   479631     46.16%         1 /  7 / 29850
+   M4        960541   473445     49.29%         3 /  1 /   879
+   M5        556355   234524     42.15%         0 /  5 /  6264
+   M6        843021   291782     34.61%         4 /  1 /  1397
+   M7        918388   357313     38.91%         2 /  4 /  2286
+   Total    5308023  2406852     45.34%        15 / 19 / 46020
+
+The grid takes the routing resources from the router before any signal is routed (original resources, run 17 against run 21): M3 1,711,014 to 1,417,502 (-17%), M5 1,206,157 to 767,716 (-36%), M6 1,051,293 to 963,691 (-8%), M4 -4%, M7 -2%. The M5 straps at a third of the pitch triple the M2-to-M5 stacks on every rail, and each stack's V2 and V3 cuts close M3 tracks along the rail; the 25-cut stacks over the memories put M6 pads on the memories' M6. Run 20 measured the variants on run 18's routed wires, which do not see this cost, and noted that none had been routed.
+
+Conclusion
+----------
+
+The port buffer is a gain at the tree stage on every count that the stage measures, and goes into the next full run. Grid c5 does not: the top's IR share needs a grid that the router can still use, and the measure of a variant is its global route on an unrouted tree-stage database, not its drop on wires routed for another grid. Pins made 0.15 um deep at the floorplan place and build the tree as before.
