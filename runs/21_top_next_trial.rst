@@ -54,6 +54,15 @@ The port buffer takes 135 ps off every register's insertion delay at SS, since t
 Global route
 ------------
 
+Run 21b is run 21 on this commit's grid: the same placement (the grid moves no cell) and the same tree, figure for figure, on eight threads (setup -75.1 ps and hold met after the tree). Its global route converged after 9 extra iterations in 4 min 23 s, with no overflow and 1,183,495 um of wire (run 17: 1,179,968 um):
+
+.. code-block:: text
+
+   timing 7_1_global_route.before_repair: setup WNS -222.5 ps, TNS -48751.2 ps, hold WNS -17.4 ps
+   timing 7_1_global_route: setup WNS -241.9 ps, TNS -48904.9 ps, hold WNS -9.3 ps
+
+Run 17 read -187.3 ps before repair and -194.3 ps after, with hold -16.5 ps. The worst paths are run 17's, from the job queue's read pointer into the transfer queues' entries, with 35 levels against 33, which the repair at global route makes worse, as in run 17. To tell the buffer from the placement here too, 21a's tree-stage database was given this commit's grid again (``scripts/grid_variant.tcl``) and routed globally: no overflow, 1,184,701 um, and setup -246.1 ps, TNS -83,230 ps, hold -18.3 ps before repair. On the same placement the port buffer gains 23.6 ps of worst slack and 34,479 ps of TNS at global route. Run 17 and 21a differ only in the pins' depth, which moves each pin's centre by 75 nm, yet read -187.3 and -246.1 ps: the global placement's spread for this netlist is larger than the buffer's gain, and the queues' read path, which sets the worst slack in both, needs its RTL change.
+
 The global route on grid c5 did not converge. After its 30 extra iterations (1 h 45 min on four threads) it left 46,020 of overflow, most of it on M3, and 1,691,042 um of wire (run 17: no overflow and 1,179,968 um). It was stopped in its repair, whose timing (-4,149 ps) rests on the detoured routes:
 
 .. code-block:: text

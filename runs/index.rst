@@ -306,3 +306,13 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - not run
      - die 450.47 x 250.29 um, 51.9%
      - ``21_top_next_trial.rst``
+   * - 21b
+     - top, run 21 on this commit's grid (pins 0.15 um deep, a buffer at the clock port; not in this commit's flow)
+     - global route and its repair
+     - -75.1 ps after the tree; -222.5 ps before the global route's repair and -241.9 ps after (21a, the same placement without the port buffer: -246.1 ps before repair)
+     - -16,338 ps after the tree; -48,905 ps after global route
+     - met after the tree; -9.3 ps after global route
+     - 0 (9 extra iterations)
+     - not run
+     - die 450.47 x 250.29 um, 51.9%
+     - ``21_top_next_trial.rst``
