@@ -49,12 +49,12 @@ Placement reads as run 16's to 19's: -2.9 ps and TNS -13.4 ps after detailed pla
      - 268
      - 242
 
-The port buffer takes 135 ps off every register's insertion delay at SS, since the port's net no longer carries 19 inputs behind the SDC's driving cell. With less insertion delay the derates cost less: on the same placement, setup after the tree goes from -128.4 to -75.1 ps, and the hold repair now mends ``u_egress/count[0]``, which no earlier run's repair could. The 242 remaining slew pins are the clock gates' test enables (up to 581 ps), which the ECO stage's chains take (run 19). The databases after the tree hold about 3,500 cells named ``hold*`` in run 17, 21a and run 21 alike, most of them on the dispatcher's scan inputs.
+The port buffer takes 135 ps off every register's insertion delay at SS, since the port's net no longer carries 19 inputs behind the SDC's driving cell. With less insertion delay the derates cost less: on the same placement, setup after the tree goes from -128.4 to -75.1 ps, and the hold repair now mends ``u_egress/count[0]``, which no earlier run's repair could. Of the 242 remaining slew pins, 235 are the clock gates' test enables (up to 581 ps), which the ECO stage's chains take (run 19), and 7 their functional enables. The databases after the tree hold about 3,500 cells named ``hold*`` in run 17, 21a and run 21 alike, most of them on the dispatcher's scan inputs.
 
 Global route
 ------------
 
-Run 21b is run 21 on this commit's grid: the same placement (the grid moves no cell) and the same tree, figure for figure, on eight threads (setup -75.1 ps and hold met after the tree). Its global route converged after 9 extra iterations in 4 min 23 s, with no overflow and 1,183,495 um of wire (run 17: 1,179,968 um):
+Run 21b is run 21 on this commit's grid: the same placement (-2.9 ps and TNS -13.4 ps: the grid moves no cell) and the same tree, figure for figure, on eight threads (setup -75.1 ps and hold met after the tree). Its global route converged after 9 extra iterations in 4 min 23 s, with no overflow and 1,183,495 um of wire (run 17: 1,179,968 um):
 
 .. code-block:: text
 
