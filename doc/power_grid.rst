@@ -143,7 +143,7 @@ The accelerator's top places its bump pads over the unit's bump sites above and 
 Grid variants
 -------------
 
-The grid above misses the top's share of 2.0% at the workload's power. Run 20 rebuilt it on run 18's routed top with ``scripts/grid_variant.tcl`` and measured each variant's drop (estimates, ``runs/20_grid_variants.rst``). More cuts help only in the stacks over the memories, and the denser M5 is the larger lever: M5 straps at 0.9 um pitch with 25-cut stacks over the memories bring the spine under the share (early script 1.60% and 1.97%). Under the workload's power the lanes then set both rails at about 2.3%, and M7 straps over the lanes at 1.5 um pitch take them to 2.08% and 2.10%, still over 2.0%. The lanes' feed needs a further step, and the denser M5 closes about 945 of the spine's 1,475 M5 tracks, against about 315 now. No variant has been routed or checked with the deck.
+The grid above misses the top's share of 2.0% at the workload's power. Run 20 rebuilt it on run 18's routed top with ``scripts/grid_variant.tcl`` and measured each variant's drop (estimates, ``runs/20_grid_variants.rst``). More cuts help only in the stacks over the memories, and the denser M5 is the larger lever: M5 straps at 0.9 um pitch with 25-cut stacks over the memories bring the spine under the share (early script 1.60% and 1.97%). Under the workload's power the lanes then set both rails at about 2.3%, and M7 straps over the lanes at 1.5 um pitch take them to 2.08% and 2.10%, still over 2.0%. The lanes' feed needs a further step, and the denser M5 closes about 945 of the spine's 1,475 M5 tracks, against about 315 now. Run 21 then routed c5 globally on a full run's tree-stage database (``runs/21_top_next_trial.rst``): 46,020 of overflow after 30 extra iterations, mostly on M3, since the M5 straps at a third of the pitch triple the M2-to-M5 stacks on every rail. Variant c6, with M5 at 1.35 um, left 666 and reads the same drop under the workload's power as c5. No variant has been routed in detail or checked with the deck.
 
 IR maps
 -------

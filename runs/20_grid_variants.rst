@@ -100,4 +100,4 @@ Base, c4 and c5 were built with ``scripts/grid_variant.tcl``, and base reads 2.1
 Conclusion
 ----------
 
-The spine reaches the share with denser M5 and full stacks over the memories (c4), but under the workload's power the lanes, each drawing 47.7 mW, then set both rails at about 2.3%. The denser M7 over the lanes (c5) takes them to 2.08% and 2.10%, still over the share, and leaves the summed drop at 2.96% on VDD and 3.02% on VSS against 3.0%. The grid change for the next full run is c5, and the lanes' feed needs a further step, a finer M7 pitch over them or more supply pins on the lane. Its cost falls on M5 over the spine: about 945 of its 1,475 tracks are closed against about 315 today, and M5 is the lowest free vertical layer over the memories. None of this has been routed or checked with the deck.
+The spine reaches the share with denser M5 and full stacks over the memories (c4), but under the workload's power the lanes, each drawing 47.7 mW, then set both rails at about 2.3%. The denser M7 over the lanes (c5) takes them to 2.08% and 2.10%, still over the share, and leaves the summed drop at 2.96% on VDD and 3.02% on VSS against 3.0%. The grid change for the next full run is c5, and the lanes' feed needs a further step, a finer M7 pitch over them or more supply pins on the lane. Its cost falls on M5 over the spine: about 945 of its 1,475 tracks are closed against about 315 today, and M5 is the lowest free vertical layer over the memories. None of this has been routed or checked with the deck. (Run 21 later routed c5 globally on a full run's tree-stage database and found 46,020 of overflow: see ``21_top_next_trial.rst``.)

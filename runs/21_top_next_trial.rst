@@ -78,7 +78,20 @@ The global route on grid c5 did not converge. After its 30 extra iterations (1 h
 
 The grid takes the routing resources from the router before any signal is routed (original resources, run 17 against run 21): M3 1,711,014 to 1,417,502 (-17%), M5 1,206,157 to 767,716 (-36%), M6 1,051,293 to 963,691 (-8%), M4 -4%, M7 -2%. The M5 straps at a third of the pitch triple the M2-to-M5 stacks on every rail, and each stack's V2 and V3 cuts close M3 tracks along the rail; the 25-cut stacks over the memories put M6 pads on the memories' M6. Run 20 measured the variants on run 18's routed wires, which do not see this cost, and noted that none had been routed.
 
+Variant c6 takes M5 to 1.35 um pitch (half of c5's density step) and keeps c5's memory stacks and M7. Built on run 21's tree-stage database with ``scripts/grid_variant.tcl`` and routed globally, it left 666 of overflow after 30 extra iterations, spread over M2 to M7, and 1,300,598 um of wire (+10%), with setup -642.6 ps before repair, where the old grid (21b) converged in 9 iterations. Its drop under the workload's power, measured as run 20's variants on run 18's routed top, equals c5's (top 2.60% and 2.62% at 1.25 times, lane and top added 2.96% and 3.02%, estimates), since the lanes set both rails: the denser M5 buys the spine a margin that the rails' peaks do not use.
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2        990891   446503     45.06%         2 /  1 /    29
+   M3       1148536   419398     36.52%         0 /  2 /   190
+   M4        986539   336948     34.15%         1 /  1 /    18
+   M5        732023   282079     38.53%         1 /  2 /   145
+   M6        885346   196442     22.19%         2 /  0 /    91
+   M7        928359   272256     29.33%         1 /  2 /   193
+   Total    5671694  1953626     34.45%         7 /  8 /   666
+
 Conclusion
 ----------
 
-The port buffer is a gain at the tree stage on every count that the stage measures, and goes into the next full run. Grid c5 does not: the top's IR share needs a grid that the router can still use, and the measure of a variant is its global route on an unrouted tree-stage database, not its drop on wires routed for another grid. Pins made 0.15 um deep at the floorplan place and build the tree as before.
+The port buffer is a gain at the tree stage on every count that the stage measures, and goes into the next full run. Grids c5 and c6 do not: both leave overflow at global route, and under the workload's power neither takes the rails' peaks, which sit at the lanes, under the share. The top's IR share needs a grid that the router can still use and a stronger feed into the lanes (more of the lane's M6 straps crossed, or more supply pins on the lane, which signs the lane off again); the measure of a variant is its global route on an unrouted tree-stage database as well as its drop. Pins made 0.15 um deep at the floorplan place and build the tree as before.

@@ -302,7 +302,7 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - -2.9 ps (placement); -75.1 ps after the tree (-128.4 ps on the same placement without the port buffer)
      - -16,338 ps after the tree (``func``)
      - met after the tree (``u_egress/count[0]`` +4.9 ps)
-     - 46,020 (global route, 30 extra iterations)
+     - 46,020 (global route, 30 extra iterations); grid c6 on the same tree: 666
      - not run
      - die 450.47 x 250.29 um, 51.9%
      - ``21_top_next_trial.rst``

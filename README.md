@@ -48,7 +48,7 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 - Hold: -11.9 ps at SS on three registers behind `m_r_tready`, whose clock leaf stood 86 ps later than the port's reference register in run 17's report, and -6.7 ps at FF from `scan_in[36]`. Round 2's extra hold margin for the registers that capture an input did not take effect, since it found only the registers whose names hold no brackets; in run 21 the clock port's buffer, at the tree stage, lets the tree's hold repair mend `u_egress/count[0]`; flat timing (`make flat-timing` on run 18) reads hold about 7 ps worse than sign-off, -19.4 ps at SS and -13.8 ps at FF, and setup -223.9 ps at SS on paths that cross into a lane.
 - IR: VDD 2.31% and VSS 2.46% against 2.0% (estimates), on run 17's grid. Run 20's grid variants on the routed top (`runs/20_grid_variants.rst`) bring the spine under the share with M5 straps at 0.9 um pitch and full stacks over the memories, but the lanes then set both rails at about 2.3% on the workload's power, and 2.08% and 2.10% with M7 over them at 1.5 um pitch. The lanes' feed needs a further step, and the change needs a full rerun.
 - A third ECO round (run 19, `runs/19_top_third_eco.rst`) repairs run 18's routed top again with a 20% slew margin and buffer chains on the 16 long test-enable nets (-184.0 to -66.0 ps in its own reading), but its route did not reach zero in three starts, about 12 hours of routing in all: 23 violations after 41 iterations with 15,957 nets stripped, and, with only the changed cells' 1,218 nets stripped, 685 after six iterations before a second DRT-1231 on a pin the repair had not touched, which throws an attempt away. Run 18's figures stand. Its repair inserts no buffer for setup (RSZ-0075 on every net, since the session times SPEF wires and builds no placement estimate). The port hold margin of rounds 2 and 3 found only the 12 registers whose names hold no brackets; mended, it is left at the SDC's 8 ps, since the session already reads the port paths worse than sign-off.
-- Run 21 (`runs/21_top_next_trial.rst`) takes the next full run's changes to global route without routing them: port pins 0.15 um deep at the floorplan, run 20's grid c5, and a buffer at the clock port in the tree stage. The port buffer takes 135 ps off every insertion delay at SS, clears the port net's slew, takes setup after the tree from -128.4 to -75.1 ps on the same placement, and lets the tree's hold repair mend `u_egress/count[0]`. On this commit's grid (run 21b) the global route converges with no overflow, and the buffer gains 23.6 ps at global route on the same placement, though the placement's spread (run 17 -187.3 ps, run 21b -222.5 ps before repair) is larger. Grid c5 is not routable as it stands: its global route left 46,020 of overflow after 30 extra iterations, mostly on M3, since the M5 straps at a third of the pitch triple the M2-to-M5 stacks on every rail. The changes are not in this commit's flow, whose stages are run 19's; the ECO stage's round 2 still cuts the port pins back to 0.15 um on the routed top.
+- Run 21 (`runs/21_top_next_trial.rst`) takes the next full run's changes to global route without routing them: port pins 0.15 um deep at the floorplan, run 20's grid c5, and a buffer at the clock port in the tree stage. The port buffer takes 135 ps off every insertion delay at SS, clears the port net's slew, takes setup after the tree from -128.4 to -75.1 ps on the same placement, and lets the tree's hold repair mend `u_egress/count[0]`. On this commit's grid (run 21b) the global route converges with no overflow, and the buffer gains 23.6 ps at global route on the same placement, though the placement's spread (run 17 -187.3 ps, run 21b -222.5 ps before repair) is larger. Grid c5 is not routable as it stands: its global route left 46,020 of overflow after 30 extra iterations, mostly on M3, since the M5 straps at a third of the pitch triple the M2-to-M5 stacks on every rail. Variant c6 (M5 at 1.35 um) still leaves 666, and reads the same drop under the workload's power as c5, since the lanes set both rails. The changes are not in this commit's flow, whose stages are run 19's; the ECO stage's round 2 still cuts the port pins back to 0.15 um on the routed top.
 - The aspect stays at 1.80: at the frozen area and 52% utilization the spine takes the width that the corridors gave up.
 - One-window segments leave the lane's mask-ring memory without functional traffic, and they slow sparse intersections with one common element a window from about 1.0 to 0.62 results a cycle (design review I4). Four lane mutants are equivalent at the top for that reason.
 
