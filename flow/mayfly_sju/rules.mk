@@ -95,7 +95,7 @@ $(SJU_BUILD)/7_2_detail_route.odb: $(SJU_BUILD)/drt.hash
 
 # slew, load, setup and hold repair on the routed top, timed on its extracted wires, and a reroute of what
 # changed, in three rounds: round 2 repairs round 1's result on wires that are all extracted, and cuts the port
-# pins back from the edge straps; round 3 buffers the clock port and the long test-enable nets
+# pins back from the edge straps; round 3 buffers the long test-enable nets and routes the whole top again
 eco_round1 := ECO_INPUT=7_2_detail_route ECO_STAGE=7_3_eco1 ECO_ROUND=1
 eco_round2 := ECO_INPUT=7_3_eco1 ECO_STAGE=7_3_eco2 ECO_ROUND=2
 eco_round3 := ECO_INPUT=7_3_eco2 ECO_STAGE=7_3_eco ECO_ROUND=3
