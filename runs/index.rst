@@ -316,3 +316,13 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - not run
      - die 450.47 x 250.29 um, 51.9%
      - ``21_top_next_trial.rst``
+   * - 23
+     - top, run 21b's pins and port buffer with test-enable chains at the tree stage and the route stage's slew repair at 20% and 10% margins (branch commit ``23adc33``, not in this commit's flow)
+     - global route and its repair
+     - -75.1 ps after the tree; -220.8 ps before the global route's repair and -213.9 ps after
+     - -16,310 ps after the tree; -46,723 ps after global route
+     - met after the tree; -16.4 ps after global route
+     - 0
+     - not run
+     - die 450.47 x 250.29 um; 45 slew pins on the global route's parasitics (run 21b: 139)
+     - ``23_top_tree_chains_trial.rst``
