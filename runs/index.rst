@@ -316,6 +316,16 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - not run
      - die 450.47 x 250.29 um, 51.9%
      - ``21_top_next_trial.rst``
+   * - 22
+     - top, run 19's round-3 repair of run 18's routed top, every net routed again from a fresh global route
+     - final database, sign-off
+     - -140.8 ps at sign-off (568 endpoints); TT and FF met
+     - -14,720 ps at sign-off
+     - -21.6 ps at FF (121 endpoints), -13.9 ps at SS
+     - 0 (21 extra iterations)
+     - 0 after 33 iterations (6,240 s); clock slew 97.4 ps at TT on 10 pins, 194 slew pins at SS
+     - die 450.47 x 250.29 um
+     - ``22_top_full_reroute.rst``
    * - 23
      - top, run 21b's pins and port buffer with test-enable chains at the tree stage and the route stage's slew repair at 20% and 10% margins (branch commit ``23adc33``, not in this commit's flow)
      - global route and its repair

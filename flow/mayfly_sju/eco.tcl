@@ -122,7 +122,7 @@ proc strip_access_list {access_list} {
 
 # The route step: the repaired database's changed nets are routed, and the nets of each cell that a previous
 # round found without an access point (DRT-1231, listed by scripts/eco_route.sh) lose their wires too.
-# From round 3 on, every net loses its wire and the repaired top is routed again from a fresh global route, with
+# From round 3 on, every signal net loses its wire and the repaired top is routed again from a fresh global route, with
 # the route stage's layer adjustments and without congestion: run 19's three incremental starts of round 3 (1,218
 # to 15,957 nets stripped) ran about 12 hours in all and stopped twice on DRT-1231 at pins that the repair had
 # not touched, where run 17's full detailed route of the whole top reached zero violations in 7,447 s. A fresh
@@ -133,9 +133,12 @@ if {$step eq "route"} {
   open_top_stage $build_dir/${eco_stage}_repair.odb $synth_corner $sdc_func
   set_routing_layers -signal $signal_layers -clock $clock_layers
   if {$eco_route_all} {
+    # The clock nets keep their wires, on which the tree was balanced and hold repaired: run 22, which routed them
+    # again too, read 97.4 ps of clock slew at TT on one leaf net of 12 flops (7 x 19 um, against 60 ps), and 121
+    # hold misses at FF (-21.6 ps) where run 18 had 2.
     set destroyed 0
     foreach net [[block] getNets] {
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
         continue
       }
       if {[$net getNonDefaultRule] ne "NULL"} {
@@ -147,7 +150,7 @@ if {$step eq "route"} {
         incr destroyed
       }
     }
-    puts "eco: $destroyed nets lose their wires for a full route"
+    puts "eco: $destroyed nets lose their wires for a full route; the clock nets keep theirs"
     foreach {layer value} $route_layer_adjustments {
       set_global_routing_layer_adjustment $layer $value
     }
