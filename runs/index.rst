@@ -336,3 +336,13 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - not run
      - die 450.47 x 250.29 um; 45 slew pins on the global route's parasitics (run 21b: 139)
      - ``23_top_tree_chains_trial.rst``
+   * - 24
+     - top, run 23 with the placement estimates of signal wires scaled by 1.3 (branch commit ``e69720f``, not in this commit's flow)
+     - global route and its repair
+     - -122.5 ps at global route before the stage's repair (run 23: -220.8 ps), -183.2 ps after
+     - -33,292 ps before the stage's repair, -36,473 ps after
+     - -32.1 ps after global route; 4,188 hold buffers at the tree (run 23: 2,126)
+     - 0
+     - not run
+     - die 450.47 x 250.29 um; 152 slew pins on the global route's parasitics
+     - ``24_top_wire_scale_trial.rst``
