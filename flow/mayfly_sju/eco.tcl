@@ -154,7 +154,9 @@ if {$step eq "route"} {
     foreach {layer value} $route_layer_adjustments {
       set_global_routing_layer_adjustment $layer $value
     }
-    global_route -congestion_iterations 30 -congestion_report_file [report_file $eco_stage.congestion.rpt] -verbose
+    # With the clock nets' wires in place as obstructions, 30 extra iterations left 16 of overflow (run 22b's first
+    # start, against none after 21 iterations with every net routed again in run 22).
+    global_route -congestion_iterations 60 -congestion_report_file [report_file $eco_stage.congestion.rpt] -verbose
     repair_antennas -iterations 5
     check_placement -verbose -report_file_name [report_file $eco_stage.placement.rpt]
   } else {
