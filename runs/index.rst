@@ -346,3 +346,13 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - not run
      - die 450.47 x 250.29 um; 152 slew pins on the global route's parasitics
      - ``24_top_wire_scale_trial.rst``
+   * - 25
+     - top, run 23 with the placement estimates of signal wires scaled by 1.3 around the setup repairs alone (branch commit ``29b2a16``, not in this commit's flow)
+     - global route and its repair
+     - -88.4 ps after the tree (scaled estimates); -212.3 ps before the global route's repair and -121.1 ps after (run 23: -213.9 ps, run 17: -194.3 ps)
+     - -34,135 ps after global route
+     - -8.3 ps after global route
+     - 0
+     - not run
+     - die 450.47 x 250.29 um; 76 slew pins on the global route's parasitics
+     - ``25_top_setup_scale_trial.rst``
