@@ -89,8 +89,8 @@ These are listed in ``signoff/pending`` with their figures and next fixes:
 - Hold misses by 11.9 ps at SS behind ``m_r_tready`` and by 6.7 ps at FF from ``scan_in[36]`` into a transfer-queue entry.
 - 168 slew pins at SS, up to 2.03 ns on the merge's clock-gate test enables, and one load pin.
 - The top's drop is 2.31% on ``VDD`` and 2.46% on ``VSS`` against 2.0% at the workload's power, and 2.89% and 3.06% at 1.25 times. Run 20's grid variants bring the spine under the share, and the lanes' feed then sets both rails at 2.08% and 2.10% with the best variant (estimates); that grid needs a full rerun.
-- A third ECO round (run 19) on run 18's routed top, with buffer chains on the long test-enable nets, did not reach zero in its route in three starts (23 violations after 41 iterations of the second; with only the changed cells' nets stripped, 685 after six iterations of the third, before a second DRT-1231) and has no final database; its figures do not enter this note.
-- Run 21 took the next full run's changes to global route only: port pins 0.15 um deep at the floorplan, run 20's grid c5, and a buffer at the clock port, which after the tree takes 135 ps off the insertion delay, clears the port net's slew and mends ``u_egress/count[0]``'s hold. Its global route on grid c5 left 46,020 of overflow, so that grid is not routable as it stands. It is not routed, and its figures do not enter this note.
+- A third ECO round (run 19) on run 18's routed top, with buffer chains on the long test-enable nets, did not reach zero in its incremental routes in three starts. Routed again in full from a fresh global route (run 22), it reached zero violations, and sign-off read setup -140.8 ps at SS with TT and FF met, but clock slew 97.4 ps at TT on one rerouted leaf net, hold -21.6 ps at FF on 121 endpoints and 194 slew pins (25 checks pass, clocks fails), so this release keeps run 18. Run 22b routes the same repair with the clock nets' wires kept.
+- Runs 21 to 25 took the next full run's changes to global route only: port pins 0.15 um deep and a buffer at the clock port (135 ps off the insertion delay), buffer chains on the test-enable nets at the tree stage with slew margins in the route stage's repair (139 slew pins at global route down to 45), and placement estimates scaled toward the global route's wires around the setup repairs, which end the global route stage at -121.1 ps of setup against run 17's -194.3 ps. Grid c5 of run 20 did not route (46,020 of overflow).
 - Every timing figure rests on the SRAM macros' typical-only views, and every power and IR figure on the SRAM power estimates.
 
 Run 17's edge-pin faults (136 routing shorts, one LVS short, 312 DRC markers) are closed in run 18, whose routing, LVS and DRC checks pass.

@@ -43,12 +43,12 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 ## Open items
 
 - The top is not signed off. On run 18's final database, `signoff run --record` gives SIGNOFF FAIL with 23 checks passed, and `--release` 27; its misses (IR, slack, electrical) stand in `signoff/pending`.
-- Setup: -184.0 ps at SS on 720 endpoints and -47.1 ps at TT on one. The second ECO round took the worst slack from -451.3 ps, mostly by sizing and threshold swaps on extracted wires, and its repair stopped at -83.7 ps in its own reading, with no buffer inserted. The worst paths are the lanes' outputs into the merge's staging write data, the transfer queues' paths into the lanes' operand inputs (28 and 29 levels) and the merge's result-gate enables. Next: fewer levels on the queues' read path and a registered clock-gate enable, RTL changes after freeze.
-- Slew: 168 pins at SS, up to 2.03 ns on the merge's result- and input-gate test enables, behind one BUFx16f whose net spans 140 um; the round's buffering failed on it (RSZ-0075). Run 19's round 3 buffers the 16 long test-enable nets in chains, but is not routed. Next: the chains in a full run's ECO stage, and the clock port's buffer of run 21 for the 19 pins on the port's net.
+- Setup: -184.0 ps at SS on 720 endpoints and -47.1 ps at TT on one. The second ECO round took the worst slack from -451.3 ps, mostly by sizing and threshold swaps on extracted wires, and its repair stopped at -83.7 ps in its own reading, with no buffer inserted. The worst paths are the lanes' outputs into the merge's staging write data, the transfer queues' paths into the lanes' operand inputs (28 and 29 levels) and the merge's result-gate enables. Run 22, round 3's repair routed again in full, reads -140.8 ps at sign-off with TT met, but fails clocks. Placement and the tree repair setup on estimates that read the spine's short nets at two thirds of the global route's capacitance (run 23); scaled around the setup repairs (run 25), the global route stage ends at -121.1 ps. Next: a full run with runs 21b, 23 and 25's changes, and fewer levels on the queues' read path and a registered clock-gate enable, RTL changes after freeze.
+- Slew: 168 pins at SS, up to 2.03 ns on the merge's result- and input-gate test enables, behind one BUFx16f whose net spans 140 um; the round's buffering failed on it (RSZ-0075). Round 3 buffers the 16 long test-enable nets in chains, which clears them at sign-off (run 22), but routing the whole top again on a repair made for the old wires leaves 194 other pins over. Next: the chains at the tree stage and slew margins in the route stage's repair of a full run (run 23), and the clock port's buffer of run 21 for the 19 pins on the port's net.
 - Hold: -11.9 ps at SS on three registers behind `m_r_tready`, whose clock leaf stood 86 ps later than the port's reference register in run 17's report, and -6.7 ps at FF from `scan_in[36]`. Round 2's extra hold margin for the registers that capture an input did not take effect, since it found only the registers whose names hold no brackets; in run 21 the clock port's buffer, at the tree stage, lets the tree's hold repair mend `u_egress/count[0]`; flat timing (`make flat-timing` on run 18) reads hold about 7 ps worse than sign-off, -19.4 ps at SS and -13.8 ps at FF, and setup -223.9 ps at SS on paths that cross into a lane.
 - IR: VDD 2.31% and VSS 2.46% against 2.0% (estimates), on run 17's grid. Run 20's grid variants on the routed top (`runs/20_grid_variants.rst`) bring the spine under the share with M5 straps at 0.9 um pitch and full stacks over the memories, but the lanes then set both rails at about 2.3% on the workload's power, and 2.08% and 2.10% with M7 over them at 1.5 um pitch. The lanes' feed needs a further step, and the change needs a full rerun.
-- A third ECO round (run 19, `runs/19_top_third_eco.rst`) repairs run 18's routed top again with a 20% slew margin and buffer chains on the 16 long test-enable nets (-184.0 to -66.0 ps in its own reading), but its route did not reach zero in three starts, about 12 hours of routing in all: 23 violations after 41 iterations with 15,957 nets stripped, and, with only the changed cells' 1,218 nets stripped, 685 after six iterations before a second DRT-1231 on a pin the repair had not touched, which throws an attempt away. Run 18's figures stand. Its repair inserts no buffer for setup (RSZ-0075 on every net, since the session times SPEF wires and builds no placement estimate). The port hold margin of rounds 2 and 3 found only the 12 registers whose names hold no brackets; mended, it is left at the SDC's 8 ps, since the session already reads the port paths worse than sign-off.
-- Run 21 (`runs/21_top_next_trial.rst`) takes the next full run's changes to global route without routing them: port pins 0.15 um deep at the floorplan, run 20's grid c5, and a buffer at the clock port in the tree stage. The port buffer takes 135 ps off every insertion delay at SS, clears the port net's slew, takes setup after the tree from -128.4 to -75.1 ps on the same placement, and lets the tree's hold repair mend `u_egress/count[0]`. On this commit's grid (run 21b) the global route converges with no overflow, and the buffer gains 23.6 ps at global route on the same placement, though the placement's spread (run 17 -187.3 ps, run 21b -222.5 ps before repair) is larger. Grid c5 is not routable as it stands: its global route left 46,020 of overflow after 30 extra iterations, mostly on M3, since the M5 straps at a third of the pitch triple the M2-to-M5 stacks on every rail. Variant c6 (M5 at 1.35 um) still leaves 666, and reads the same drop under the workload's power as c5, since the lanes set both rails. The changes are not in this commit's flow, whose stages are run 19's; the ECO stage's round 2 still cuts the port pins back to 0.15 um on the routed top.
+- A third ECO round (run 19, `runs/19_top_third_eco.rst`) repairs run 18's routed top again with a 20% slew margin and buffer chains on the 16 long test-enable nets (-184.0 to -66.0 ps in its own reading). Its incremental routes did not reach zero in three starts, about 12 hours in all, two of them stopped by DRT-1231 on pins the repair had not touched. The round's route now destroys every signal net's wire and routes the repaired top from a fresh global route (`flow/mayfly_sju/eco.tcl`). Run 22 (`runs/22_top_full_reroute.rst`), which routed the clock nets again too, reached zero violations in 6,240 s, and sign-off read setup -140.8 ps at SS (568 endpoints, against run 18's -184.0 ps on 720) with TT and FF met, the test-enable nets clear, but clock slew 97.4 ps at TT on one rerouted leaf net of 12 flops, hold -21.6 ps at FF on 121 endpoints and 194 slew pins: 25 checks pass and clocks fails, so run 18's figures stand. Run 22b routes the same repair with the clock nets' wires kept. The port hold margin of rounds 2 and 3 is left at the SDC's 8 ps, since the session already reads the port paths worse than sign-off.
+- Runs 21 to 25 take the next full run's changes to global route without routing them (`runs/21_top_next_trial.rst` to `runs/25_top_setup_scale_trial.rst`; their flows are the patches beside the records, not this commit's flow). Port pins 0.15 um deep at the floorplan and a buffer at the clock port in the tree stage (run 21b) take 135 ps off every insertion delay at SS and mend `u_egress/count[0]` at the tree. Buffer chains on the test-enable nets at the tree stage and 20% and 10% slew and load margins in the route stage's repair (run 23) take the global route's slew pins from 139 to 45 at no setup cost. The global route reads the spine's short nets at about 1.45 times the placement estimate's capacitance, so placement and the tree repair setup on wires that are too light; the placement estimates scaled by 1.3 around the setup repairs alone (run 25) end the global route stage at -121.1 ps of setup and -8.3 ps of hold, against -213.9 and -16.4 ps (run 23) and run 17's -194.3 ps, with no more cells. Grid c5 of run 20 is not routable as it stands (46,020 of overflow; variant c6 with M5 at 1.35 um, 666) and reads the same drop under the workload's power as c6, since the lanes set both rails.
 - The aspect stays at 1.80: at the frozen area and 52% utilization the spine takes the width that the corridors gave up.
 - One-window segments leave the lane's mask-ring memory without functional traffic, and they slow sparse intersections with one common element a window from about 1.0 to 0.62 results a cycle (design review I4). Four lane mutants are equivalent at the top for that reason.
 
