@@ -78,7 +78,7 @@ The project's own checks on run 18's final netlists and sign-off's parasitics:
      - pass
    * - continuous integration from a clean clone
      - ``.ci/run`` (``make ci``)
-     - passes all nine steps in 16 min 0 s at commit ``5269a78``, with a global route sharing the machine (18 min 39 s at ``06d6a35`` beside a detailed route)
+     - passes all nine steps in 12 min 14 s at commit ``bf2cdda``, beside a detailed route on eight threads (16 min 0 s at ``5269a78`` beside a global route)
 
 Open items
 ----------
