@@ -326,6 +326,16 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - 0 after 33 iterations (6,240 s); clock slew 97.4 ps at TT on 10 pins, 194 slew pins at SS
      - die 450.47 x 250.29 um
      - ``22_top_full_reroute.rst``
+   * - 22b
+     - top, run 22 with the clock nets' wires kept through the full route
+     - final database, sign-off (SIGNOFF OPEN, 26 passed)
+     - -134.3 ps at sign-off (573 endpoints); TT and FF met
+     - -16,530 ps at sign-off
+     - -9.6 ps at FF (12 endpoints), -6.5 ps at SS (4)
+     - 0 (37 extra iterations)
+     - 0 after 28 iterations (6,395 s); clock slew 56.2 ps at TT; 247 slew pins at SS
+     - die 450.47 x 250.29 um
+     - ``22_top_full_reroute.rst``
    * - 23
      - top, run 21b's pins and port buffer with test-enable chains at the tree stage and the route stage's slew repair at 20% and 10% margins (branch commit ``23adc33``, not in this commit's flow)
      - global route and its repair

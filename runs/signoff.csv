@@ -25,16 +25,16 @@ mayfly_sju,bench_lane_peak_start_ns,3979.57
 mayfly_sju,bench_peak_end_ns,7604.39
 mayfly_sju,bench_peak_start_ns,220.668
 mayfly_sju,bench_results_per_cycle,3.9914
-mayfly_sju,cell_area_um2,10224.8
+mayfly_sju,cell_area_um2,10264.5
 mayfly_sju,core_area_um2,112504
 mayfly_sju,die_area_um2,112748
 mayfly_sju,excepted_endpoints,368
 mayfly_sju,exceptions,13
-mayfly_sju,hold_slack_ns,-0.011877
+mayfly_sju,hold_slack_ns,-0.009614
 mayfly_sju,max_delays_ns,0.8889
 mayfly_sju,period_ns,0.8889
-mayfly_sju,power_mw,269.928
-mayfly_sju,setup_slack_ns,-0.183968
+mayfly_sju,power_mw,270.054
+mayfly_sju,setup_slack_ns,-0.134297
 mayfly_sju,synth_cells,50558
 mayfly_sju,timed_endpoints,55741
-mayfly_sju,wire_length_um,1.0844e+06
+mayfly_sju,wire_length_um,1.08354e+06

@@ -9,7 +9,7 @@ The routed top of run 18 after its ECO stage's two rounds: the four lanes in two
 **Status.** The lane is signed off; the top is not.
 
 - **Lane.** `signoff run signoff/mayfly_lane.toml --record` gives SIGNOFF PASS with 28 checks at commit `69b2538`, whose lane inputs this commit leaves unchanged, on run 10's layout, which the intake change leaves unchanged (the lane's netlist has the same md5), with the new bench and its mutants (`runs/signoff.csv`). `--release` gives SIGNOFF PASS with 29 checks, the record check included.
-- **Top.** Run 18 (`runs/18_top_second_eco.rst`) is run 17's routed top on the full-rate RTL with a second ECO round: repair on wires that are all extracted, and the port pins cut back to 0.15 um, clear of the edge straps; its route reaches zero violations. `signoff run signoff/mayfly_sju.toml --record` on it gives SIGNOFF FAIL (run 18 built by the flow of commit `4247144`, the RTL of `579d8c2`): routing, LVS and DRC now pass (run 17: 136 shorts, one LVS short and 312 DRC markers at the edge pins), and so do clocks, placement, size, structure, design, grid, crossings, equivalence, parasitics, corners, macros, the bench, power, coverage, RTL and the gate-level bench; it misses setup at SS (-184.0 ps on 720 endpoints, against run 17's -451.3 ps) and at TT (-47.1 ps, 1 endpoint), output setup by 3.5 ps, hold by 11.9 ps at SS (3 endpoints behind `m_r_tready`) and 6.7 ps at FF (2 endpoints), 168 slew pins (up to 2.03 ns on the merge's clock-gate test enables), one load pin, and IR (VDD 2.31%, VSS 2.46% against 2.0%, estimates, on run 17's grid), while DRC, like routing and LVS, now passes. Routing, LVS and DRC failed only on their pending rows, since removed; 23 checks pass. `signoff run --release` on run 18's final database (commit `a9c2e14`'s pending list) gives SIGNOFF FAIL with 27 checks passed; it fails IR, slack and electrical, the items of the pending list. The release is not signed off; the listed misses, with their causes and next fixes, are in `signoff/pending`.
+- **Top.** Run 18 (`runs/18_top_second_eco.rst`) is run 17's routed top on the full-rate RTL with a second ECO round: repair on wires that are all extracted, and the port pins cut back to 0.15 um, clear of the edge straps; its route reaches zero violations. `signoff run signoff/mayfly_sju.toml --record` on it gives SIGNOFF FAIL (run 18 built by the flow of commit `4247144`, the RTL of `579d8c2`): routing, LVS and DRC now pass (run 17: 136 shorts, one LVS short and 312 DRC markers at the edge pins), and so do clocks, placement, size, structure, design, grid, crossings, equivalence, parasitics, corners, macros, the bench, power, coverage, RTL and the gate-level bench; it misses setup at SS (-184.0 ps on 720 endpoints, against run 17's -451.3 ps) and at TT (-47.1 ps, 1 endpoint), output setup by 3.5 ps, hold by 11.9 ps at SS (3 endpoints behind `m_r_tready`) and 6.7 ps at FF (2 endpoints), 168 slew pins (up to 2.03 ns on the merge's clock-gate test enables), one load pin, and IR (VDD 2.31%, VSS 2.46% against 2.0%, estimates, on run 17's grid), while DRC, like routing and LVS, now passes. Routing, LVS and DRC failed only on their pending rows, since removed; 23 checks pass. `signoff run --release` on run 18's final database (commit `a9c2e14`'s pending list) gives SIGNOFF FAIL with 27 checks passed; it fails IR, slack and electrical, the items of the pending list. The release is not signed off; the listed misses, with their causes and next fixes, are in `signoff/pending`. Run 22b (`runs/22_top_full_reroute.rst`), run 19's third ECO round routed again in full with the clock nets' wires kept (the flow of commit `89920a3`), is the best sign-off record of the top so far: `--record` gives SIGNOFF OPEN with 26 checks passed, clocks among them, and IR, slack and electrical open, with setup -134.3 ps at SS (573 endpoints) and met at TT and FF, hold -6.5, -1.8 and -9.6 ps at SS, TT and FF, and 247 slew pins at SS. The hand-off package, flat timing, scaled IR and pictures are still run 18's, so the table below gives run 18's figures unless a row names run 22b.
 - **Function.** Every bench run passes, including the intake's; the intersection at the full feed gives 3.9844 results a cycle against 3.98 and the workload 3.9914.
 
 RTL freeze was declared at `aed0971`; the changes after it, each with its reason, are listed under Freeze below. Figures name their runs; figures that rest on the typical-only SRAM views or on the SRAM power estimates are estimates.
@@ -47,7 +47,7 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 - Slew: 168 pins at SS, up to 2.03 ns on the merge's result- and input-gate test enables, behind one BUFx16f whose net spans 140 um; the round's buffering failed on it (RSZ-0075). Round 3 buffers the 16 long test-enable nets in chains, which clears them at sign-off (run 22), but routing the whole top again on a repair made for the old wires leaves 194 other pins over. Next: the chains at the tree stage and slew margins in the route stage's repair of a full run (run 23), and the clock port's buffer of run 21 for the 19 pins on the port's net.
 - Hold: -11.9 ps at SS on three registers behind `m_r_tready`, whose clock leaf stood 86 ps later than the port's reference register in run 17's report, and -6.7 ps at FF from `scan_in[36]`. Round 2's extra hold margin for the registers that capture an input did not take effect, since it found only the registers whose names hold no brackets; in run 21 the clock port's buffer, at the tree stage, lets the tree's hold repair mend `u_egress/count[0]`; flat timing (`make flat-timing` on run 18) reads hold about 7 ps worse than sign-off, -19.4 ps at SS and -13.8 ps at FF, and setup -223.9 ps at SS on paths that cross into a lane.
 - IR: VDD 2.31% and VSS 2.46% against 2.0% (estimates), on run 17's grid. Run 20's grid variants on the routed top (`runs/20_grid_variants.rst`) bring the spine under the share with M5 straps at 0.9 um pitch and full stacks over the memories, but the lanes then set both rails at about 2.3% on the workload's power, and 2.08% and 2.10% with M7 over them at 1.5 um pitch. The lanes' feed needs a further step, and the change needs a full rerun.
-- A third ECO round (run 19, `runs/19_top_third_eco.rst`) repairs run 18's routed top again with a 20% slew margin and buffer chains on the 16 long test-enable nets (-184.0 to -66.0 ps in its own reading). Its incremental routes did not reach zero in three starts, about 12 hours in all, two of them stopped by DRT-1231 on pins the repair had not touched. The round's route now destroys every signal net's wire and routes the repaired top from a fresh global route (`flow/mayfly_sju/eco.tcl`). Run 22 (`runs/22_top_full_reroute.rst`), which routed the clock nets again too, reached zero violations in 6,240 s, and sign-off read setup -140.8 ps at SS (568 endpoints, against run 18's -184.0 ps on 720) with TT and FF met, the test-enable nets clear, but clock slew 97.4 ps at TT on one rerouted leaf net of 12 flops, hold -21.6 ps at FF on 121 endpoints and 194 slew pins: 25 checks pass and clocks fails, so run 18's figures stand. Run 22b routes the same repair with the clock nets' wires kept. The port hold margin of rounds 2 and 3 is left at the SDC's 8 ps, since the session already reads the port paths worse than sign-off.
+- A third ECO round (run 19, `runs/19_top_third_eco.rst`) repairs run 18's routed top again with a 20% slew margin and buffer chains on the 16 long test-enable nets (-184.0 to -66.0 ps in its own reading). Its incremental routes did not reach zero in three starts, about 12 hours in all, two of them stopped by DRT-1231 on pins the repair had not touched. The round's route now destroys every signal net's wire and routes the repaired top from a fresh global route (`flow/mayfly_sju/eco.tcl`). Run 22 (`runs/22_top_full_reroute.rst`), which routed the clock nets again too, reached zero violations in 6,240 s, and sign-off read setup -140.8 ps at SS (568 endpoints, against run 18's -184.0 ps on 720) with TT and FF met, the test-enable nets clear, but clock slew 97.4 ps at TT on one rerouted leaf net of 12 flops, hold -21.6 ps at FF on 121 endpoints and 194 slew pins: 25 checks pass and clocks fails, so run 18's figures stand. Run 22b routes the same repair with the clock nets' wires kept: clocks pass again (56.2 ps at TT), setup reads -134.3 ps at SS, hold -6.5, -1.8 and -9.6 ps, and the slew misses rise to 247 pins, since the routes of a repair made on the old wires come out longer: SIGNOFF OPEN with 26 checks passed. The port hold margin of rounds 2 and 3 is left at the SDC's 8 ps, since the session already reads the port paths worse than sign-off.
 - Runs 21 to 25 take the next full run's changes to global route without routing them (`runs/21_top_next_trial.rst` to `runs/25_top_setup_scale_trial.rst`; their flows are the patches beside the records, not this commit's flow). Port pins 0.15 um deep at the floorplan and a buffer at the clock port in the tree stage (run 21b) take 135 ps off every insertion delay at SS and mend `u_egress/count[0]` at the tree. Buffer chains on the test-enable nets at the tree stage and 20% and 10% slew and load margins in the route stage's repair (run 23) take the global route's slew pins from 139 to 45 at no setup cost. The global route reads the spine's short nets at about 1.45 times the placement estimate's capacitance, so placement and the tree repair setup on wires that are too light; the placement estimates scaled by 1.3 around the setup repairs alone (run 25) end the global route stage at -121.1 ps of setup and -8.3 ps of hold, against -213.9 and -16.4 ps (run 23) and run 17's -194.3 ps, with no more cells. Grid c5 of run 20 is not routable as it stands (46,020 of overflow; variant c6 with M5 at 1.35 um, 666) and reads the same drop under the workload's power as c6, since the lanes set both rails.
 - The aspect stays at 1.80: at the frozen area and 52% utilization the spine takes the width that the corridors gave up.
 - One-window segments leave the lane's mask-ring memory without functional traffic, and they slow sparse intersections with one common element a window from about 1.0 to 0.62 results a cycle (design review I4). Four lane mutants are equivalent at the top for that reason.
