@@ -78,7 +78,7 @@ The project's own checks on run 18's final netlists and sign-off's parasitics:
      - pass
    * - continuous integration from a clean clone
      - ``.ci/run`` (``make ci``)
-     - passes all nine steps in 12 min 14 s at commit ``bf2cdda``, beside a detailed route on eight threads (16 min 0 s at ``5269a78`` beside a global route)
+     - passes all nine steps in 13 min 26 s at commit ``4806b33``, beside a sign-off run and the project's flat-timing and IR checks (12 min 14 s at ``bf2cdda`` beside a detailed route on eight threads)
 
 Open items
 ----------

@@ -84,7 +84,7 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the function checks of both levels (`signoff run ... --only lock,design,bench,coverage,mutants`), the lane flow through global placement with its floorplan, scan and SLVT checks, the top's synthesis, `signoff run --early` on both levels, the latency test, all 21 bench runs and the four-state check, and ends with a count of passed and failed steps. The lane flow, the top's synthesis and the bench runs go as three chains beside the function checks; from a clean clone of commit `bf2cdda` it passed all nine steps in 12 min 14 s, beside a detailed route on eight threads (commit `5269a78`: 16 min 0 s beside a global route).
+The test command is `make ci`, which `.ci/run` calls. It runs the function checks of both levels (`signoff run ... --only lock,design,bench,coverage,mutants`), the lane flow through global placement with its floorplan, scan and SLVT checks, the top's synthesis, `signoff run --early` on both levels, the latency test, all 21 bench runs and the four-state check, and ends with a count of passed and failed steps. The lane flow, the top's synthesis and the bench runs go as three chains beside the function checks; from a clean clone of commit `4806b33` it passed all nine steps in 13 min 26 s, beside a sign-off run and the project's flat-timing and IR checks (commit `bf2cdda`: 12 min 14 s beside a detailed route on eight threads).
 
 `make signoff` builds both levels from a clean checkout to GDS, runs `signoff run --record` on the lane and then the top, and runs the project's own checks on the results. It takes hours and runs outside CI.
 
