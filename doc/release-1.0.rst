@@ -46,6 +46,10 @@ Sign-off verdicts
      - ``signoff run signoff/mayfly_sju.toml --release``
      - SIGNOFF FAIL: 27 checks pass, the record check among them; IR, slack and electrical fail, the items of the pending list (run 17: 24 passed, six failed)
      - 18
+   * - top (``mayfly_sju``), the best record since
+     - ``signoff run signoff/mayfly_sju.toml --record``, then ``--release``
+     - ``--record``: SIGNOFF OPEN, 26 checks pass, clocks among them; IR, slack and electrical open on their pending rows. ``--release``: SIGNOFF FAIL, 27 checks pass, the record check among them; IR, slack and electrical fail, the items of the pending list
+     - 22b (not this release's package)
 
 The project's own checks on run 18's final netlists and sign-off's parasitics:
 

@@ -159,4 +159,6 @@ The detailed route reached zero violations in its 28th iteration, 6,395 s for th
 
 With its clock wires kept, the top passes clocks again, with a lower skew than run 18, and its hold misses are the smallest yet at SS and TT. Setup is the best at sign-off so far: -134.3 ps at SS on the input gate's enables of the merge (``u_lane0/out_valid`` into ``u_merge/u_gate_input/u_icg_split_9/ENA``), met at TT and FF. The slew misses rise to 247 pins at SS, the worst on crossing buffers' inputs and the merge's nets, whose new routes are longer than the extracted wires on which the round sized them: routing every signal net again after a repair on the old wires trades setup for slew. ``make scan-shift`` passes all 48 chains (32,172 flops) and ``make bist-gates`` all 42 macros on run 22b's final netlists. ``make flat-timing`` on its final netlists and sign-off's parasitics fails all four runs, as on run 18: ``func`` at SS setup -154.8 ps (1,106 endpoints, the worst across a lane boundary into a lane; run 18: -223.9 ps) and hold -11.2 ps (8 endpoints; run 18: -19.4 ps); at FF setup met (+84.2 ps) and hold -9.6 ps (24 endpoints, -2.7 ps across a lane boundary; run 18: -13.8 ps); ``shift`` as ``func`` for hold, setup met. ``make ir-scaled`` reads the top's drop as on run 18's same grid (VDD 2.89%, and lane and top added 3.25% and 3.46%, estimates).
 
-Run 18 stays the release's top: its hand-off package, flat timing, scaled IR and pictures were made from it, and they are not yet made from run 22b. Run 22b is the top's best sign-off record; the next release takes it, or a full run with runs 21b, 23 and 25's changes, once its own checks and views are made.
+``signoff run signoff/mayfly_sju.toml --release -j 8`` on run 22b (37 minutes) gives SIGNOFF FAIL with 27 checks passed, the record check among them (22 of 22 figures), and IR, slack and electrical failing, the items of the pending list, as run 18's release did.
+
+Run 18 stays the release's top: its hand-off package and pictures were made from it, and they are not yet made from run 22b. Run 22b is the top's best sign-off record; the next release takes it, or a full run with runs 21b, 23 and 25's changes, once its own checks and views are made.
