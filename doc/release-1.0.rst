@@ -93,7 +93,7 @@ These are listed in ``signoff/pending`` with their figures and next fixes:
 - Hold misses by 11.9 ps at SS behind ``m_r_tready`` and by 6.7 ps at FF from ``scan_in[36]`` into a transfer-queue entry.
 - 168 slew pins at SS, up to 2.03 ns on the merge's clock-gate test enables, and one load pin.
 - The top's drop is 2.31% on ``VDD`` and 2.46% on ``VSS`` against 2.0% at the workload's power, and 2.89% and 3.06% at 1.25 times. Run 20's grid variants bring the spine under the share, and the lanes' feed then sets both rails at 2.08% and 2.10% with the best variant (estimates); that grid needs a full rerun.
-- A third ECO round (run 19) on run 18's routed top, with buffer chains on the long test-enable nets, did not reach zero in its incremental routes in three starts. Routed again in full from a fresh global route (run 22), it reached zero violations, and sign-off read setup -140.8 ps at SS with TT and FF met, but clock slew 97.4 ps at TT on one rerouted leaf net, hold -21.6 ps at FF on 121 endpoints and 194 slew pins (25 checks pass, clocks fails), Run 22b routes the same repair with the clock nets' wires kept, and its ``--record`` gives SIGNOFF OPEN with 26 checks passed: setup -134.3 ps at SS and met at TT and FF, hold -6.5, -1.8 and -9.6 ps, clocks met, and 247 slew pins at SS. This release keeps run 18, whose views, own checks and pictures were made; they are not yet made from run 22b.
+- A third ECO round (run 19) on run 18's routed top, with buffer chains on the long test-enable nets, did not reach zero in its incremental routes in three starts. Routed again in full from a fresh global route (run 22), it reached zero violations, and sign-off read setup -140.8 ps at SS with TT and FF met, but clock slew 97.4 ps at TT on one rerouted leaf net, hold -21.6 ps at FF on 121 endpoints and 194 slew pins (25 checks pass, clocks fails), Run 22b routes the same repair with the clock nets' wires kept, and its ``--record`` gives SIGNOFF OPEN with 26 checks passed: setup -134.3 ps at SS and met at TT and FF, hold -6.5, -1.8 and -9.6 ps, clocks met, and 247 slew pins at SS. This release keeps run 18, from which its views and pictures were made; they are not yet made from run 22b, whose own checks ran (``runs/22_top_full_reroute.rst``).
 - Runs 21 to 25 took the next full run's changes to global route only: port pins 0.15 um deep and a buffer at the clock port (135 ps off the insertion delay), buffer chains on the test-enable nets at the tree stage with slew margins in the route stage's repair (139 slew pins at global route down to 45), and placement estimates scaled toward the global route's wires around the setup repairs, which end the global route stage at -121.1 ps of setup against run 17's -194.3 ps. Grid c5 of run 20 did not route (46,020 of overflow).
 - Every timing figure rests on the SRAM macros' typical-only views, and every power and IR figure on the SRAM power estimates.
 
