@@ -53,6 +53,10 @@ set_input_delay {*}$bus_outside -min 0 $bus_inputs
 set_output_delay {*}$bus_outside -max 1000 $bus_outputs
 set_output_delay {*}$bus_outside -min 0 $bus_outputs
 
+# hresetn may fall at any time. Its fall reaches the hclk domain's flops only through the register file's
+# two-stage synchronizer, which holds their reset high until then, so only its release is timed.
+set_false_path -fall_from [get_ports hresetn]
+
 # Chain inputs carry no function in this mode but reach scan pins, so they get the operand budget against the
 # clock of their chain (47 runs on hclk).
 set core_chain_in {}

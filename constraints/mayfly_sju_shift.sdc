@@ -58,6 +58,10 @@ set_input_delay {*}$bus_outside -min 0 $bus_inputs
 set_output_delay {*}$bus_outside -max 6000 $bus_outputs
 set_output_delay {*}$bus_outside -min 0 $bus_outputs
 
+# hresetn may fall at any time. Its fall reaches the hclk domain's flops only through the register file's
+# two-stage synchronizer, which holds their reset high until then, so only its release is timed.
+set_false_path -fall_from [get_ports hresetn]
+
 # clock domain crossings
 # core_clk and hclk stay asynchronous in shift. The functional crossings keep their bound of one core period
 # and have no hold check; each chain stays in one domain, so no shift path crosses.

@@ -84,7 +84,7 @@ module mayfly_operand_feed
     {half, offset} = cursor;
     found = 1'b0;
     local_end = (OFFSET_WIDTH+1)'(HALF_BEAT_ELEMENTS);
-    result.beat_end = empty_beat || limit[(CURSOR_WIDTH+1)'(HALF_BEAT_ELEMENTS * int'(half) + HALF_BEAT_ELEMENTS)];
+    result.beat_end = empty_beat || limit[half ? BEAT_ELEMENTS : HALF_BEAT_ELEMENTS];
     result.change = !half && change[HALF_BEAT_ELEMENTS];
     for (int i = 1; i < HALF_BEAT_ELEMENTS; i++)
       if (i > int'(offset) && !found && (limit[{half, OFFSET_WIDTH'(i)}] || change[{half, OFFSET_WIDTH'(i)}])) begin

@@ -48,21 +48,22 @@ step_lane_early() { signoff run signoff/mayfly_lane.toml --early build/mayfly_la
 step_top_synthesis() { make sju-synth THREADS="$threads"; }
 step_top_early() { signoff run signoff/mayfly_sju.toml --early build/mayfly_sju/1_synth.v --out build/signoff/ci_top_early; }
 # mask read to first result, the project's own test; every bench run, including those beyond sign-off's twelve;
-# no control output unknown after reset, four-state
+# no control output unknown after reset, four-state; an asynchronous hresetn assertion over a write
 step_latency() { env BUILD=build/ci/bench scripts/run_bench.sh --latency; }
 step_bench() { env BUILD=build/ci/bench scripts/run_bench.sh; }
 step_four_state() { make four-state; }
+step_hresetn() { make hresetn-assert; }
 
 chain "$log_dir/chain_lane.txt" lane_flow lane_early &
 lane_chain=$!
 chain "$log_dir/chain_top.txt" top_synthesis top_early &
 top_chain=$!
-chain "$log_dir/chain_bench.txt" latency bench four_state &
+chain "$log_dir/chain_bench.txt" latency bench four_state hresetn &
 bench_chain=$!
 wait $lane_chain $top_chain $bench_chain
 
 # every step must have reported: a chain that stopped early fails its missing steps
-for chain_file in chain_lane:lane_flow,lane_early chain_top:top_synthesis,top_early chain_bench:latency,bench,four_state; do
+for chain_file in chain_lane:lane_flow,lane_early chain_top:top_synthesis,top_early chain_bench:latency,bench,four_state,hresetn; do
   file=$log_dir/${chain_file%%:*}.txt
   for name in $(echo "${chain_file#*:}" | tr ',' ' '); do
     echo "== $name"

@@ -47,7 +47,13 @@ foreach path $sources {
 # the modules below it are simulated in the form that Yosys elaborates from the same sources, in which a
 # register without reset still starts unknown.
 set elaborated_top mayfly_dispatcher
-set elaborated_sources {rtl/mayfly_operand_feed.sv rtl/mayfly_transfer_queue.sv rtl/mayfly_operand_queues.sv rtl/mayfly_dispatcher.sv}
+set elaborated_sources {}
+foreach path {rtl/mayfly_operand_feed.sv rtl/mayfly_transfer_queue.sv rtl/mayfly_operand_queues.sv rtl/mayfly_dispatcher.sv} {
+  if {[dict exists $swaps $path]} {
+    set path [dict get $swaps $path]
+  }
+  lappend elaborated_sources $path
+}
 set elaborated $out/${elaborated_top}_elaborated.v
 set cell_lib [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_*.lib] 0]
 set script "read_liberty -lib $cell_lib; read_slang --top $elaborated_top --ignore-assertions --keep-hierarchy\
@@ -106,7 +112,7 @@ file delete -force $image
 set command [list timeout 600 iverilog -g2012 -s four_state_tb -o $image {*}$sources {*}$models tests/four_state_tb.sv]
 if {[catch {exec {*}$command > $out/compile.log 2>@1} message]} {
   puts "FOUR-STATE FAIL iverilog did not compile the unit, see $out/compile.log"
-  exec grep -m 10 -E {error|Error} $out/compile.log >@ stdout
+  catch {exec grep -m 10 -E {error|Error|sorry} $out/compile.log >@ stdout}
   exit 1
 }
 

@@ -39,6 +39,7 @@ step ir_scaled make ir-scaled
 step scan_shift make scan-shift
 step bist_gates make bist-gates
 step four_state make four-state
+step hresetn_assert make hresetn-assert
 step latency env BUILD=build/signoff_logs/bench scripts/run_bench.sh --latency
 
 for name in lane_signoff top_signoff; do

@@ -111,7 +111,12 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_reset_sync.u_sync.meta"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer"
+reason = "core_rst_n reaches only the two-stage synchronizer u_reset_sync.u_sync, which passes its assertion and its release to core_clk, so every core flop takes the reset as a synchronous input on one edge"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "hresetn falls at any time and rises synchronously to hclk. Its fall reaches the hclk domain's flops only through the two-stage synchronizer u_regfile.u_hresetn_sync, which holds their reset high until then, and its rise reaches them directly as a timed bus input. A request launches only on the synchronized reset, so a launch and its payload never split (make hresetn-assert)"
 
 [[crossing]]
 scheme = "qualified"

@@ -5,8 +5,8 @@ module four_state_tb;
 
   import mayfly_pkg::*;
 
-  localparam int CORE_RESET_CYCLES = 40;
-  localparam int AHB_RESET_CYCLES = 12;
+  localparam int CORE_RESET_CYCLES = 24;
+  localparam int AHB_RESET_CYCLES = 10;
   localparam int LANE_RESET_CYCLES = 40;
   localparam int CHECK_CYCLES = 800;
 
@@ -43,11 +43,13 @@ module four_state_tb;
   logic hwrite = 0;
   logic [2:0] hsize = 3'b010;
   logic [31:0] hwdata = '0;
-  logic hready = 1;
+  logic ahb_data_phase = 0;
+  wire hready;
   wire hreadyout;
   wire hresp;
   wire [31:0] hrdata;
   wire irq;
+  assign hready = !ahb_data_phase || hreadyout === 1'b1;
 
   logic scan_en = 0;
   logic scan_mode = 0;
@@ -213,6 +215,101 @@ module four_state_tb;
     end
   end
 
+  // one job through both operand ports and the result port
+  localparam logic [11:0] DESCRIPTOR_ONE = 12'h404;
+  localparam logic [15:0] JOB_TAG = 16'd1;
+  localparam logic [15:0] OUTPUT_TAG = 16'h5a01;
+  localparam logic [31:0] A_VALUES = 32'h0000_1000;
+  localparam logic [31:0] B_VALUES = 32'h0000_2000;
+
+  bit job_start = 0;
+  bit a_sent = 0;
+  bit b_sent = 0;
+  int result_beats = 0;
+  int job_errors = 0;
+
+  function automatic logic [511:0] full_beat(logic [31:0] values);
+    logic [511:0] data;
+    for (int k = 0; k < 8; k++) data[64*k +: 64] = {JOB_TAG, values + 32'(k), 16'(k)};
+    return data;
+  endfunction
+
+  task automatic job_error(string text);
+    job_errors++;
+    $display("FOUR-STATE FAIL %s at %0.3f ns", text, $realtime);
+  endtask
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] value);
+    @(posedge hclk);
+    #(0.2);
+    hsel = 1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = 1;
+    @(posedge hclk);
+    #(0.2);
+    hsel = 0;
+    htrans = 2'b00;
+    hwrite = 0;
+    hwdata = value;
+    ahb_data_phase = 1;
+    do @(posedge hclk); while (hreadyout !== 1'b1);
+    if (hresp !== 1'b0) job_error($sformatf("write of %h to %h ended with hresp %b", value, address, hresp));
+    #(0.2);
+    ahb_data_phase = 0;
+  endtask
+
+  initial begin
+    wait (job_start);
+    @(posedge core_clk);
+    #(0.1);
+    s_a_tdata = full_beat(A_VALUES);
+    s_a_tkeep = '1;
+    s_a_tlast = 1;
+    s_a_tvalid = 1;
+    do @(posedge core_clk); while (s_a_tready !== 1'b1);
+    #(0.1);
+    s_a_tvalid = 0;
+    s_a_tkeep = '0;
+    s_a_tlast = 0;
+    a_sent = 1;
+  end
+
+  initial begin
+    wait (job_start);
+    @(posedge core_clk);
+    #(0.1);
+    s_b_tdata = full_beat(B_VALUES);
+    s_b_tkeep = '1;
+    s_b_tlast = 1;
+    s_b_tvalid = 1;
+    do @(posedge core_clk); while (s_b_tready !== 1'b1);
+    #(0.1);
+    s_b_tvalid = 0;
+    s_b_tkeep = '0;
+    s_b_tlast = 0;
+    b_sent = 1;
+  end
+
+  // the intersection of coordinates 0 to 7 with themselves, four results a beat
+  always @(posedge core_clk) begin : results
+    int coordinate;
+    if (core_checking && m_r_tvalid === 1'b1 && m_r_tready) begin
+      if (result_beats >= 2) job_error("a result beat after the job's last");
+      else begin
+        if (m_r_tkeep !== 64'h0000_00ff_ffff_ffff) job_error($sformatf("result beat %0d has m_r_tkeep %h", result_beats, m_r_tkeep));
+        if (m_r_tuser !== OUTPUT_TAG) job_error($sformatf("result beat %0d has m_r_tuser %h", result_beats, m_r_tuser));
+        if (m_r_tlast !== (result_beats == 1)) job_error($sformatf("result beat %0d has m_r_tlast %b", result_beats, m_r_tlast));
+        for (int j = 0; j < 4; j++) begin
+          coordinate = 4 * result_beats + j;
+          if (m_r_tdata[80*j +: 80] !== {B_VALUES + 32'(coordinate), A_VALUES + 32'(coordinate), 16'(coordinate)})
+            job_error($sformatf("result %0d of beat %0d is %h", j, result_beats, m_r_tdata[80*j +: 80]));
+        end
+      end
+      result_beats++;
+    end
+  end
+
   // hresetn rises just after an hclk edge, as AHB-Lite requires
   initial begin
     repeat (AHB_RESET_CYCLES) @(posedge hclk);
@@ -233,6 +330,9 @@ module four_state_tb;
     wait (hresetn);
     core_checking = 1;
     ahb_checking = 1;
+    repeat (10) @(posedge hclk);
+    ahb_write(DESCRIPTOR_ONE, {OUTPUT_TAG, 8'h00, 4'hf, 2'b00, 1'b0, 1'b1});
+    job_start = 1;
     repeat (CHECK_CYCLES) @(posedge core_clk);
     core_checking = 0;
     ahb_checking = 0;
@@ -240,7 +340,10 @@ module four_state_tb;
              m_r_tlast, $isunknown(m_r_tkeep) ? "unknown" : "known", $isunknown(m_r_tuser) ? "unknown" : "known",
              lane_out_end, lane_out_keep);
     $display("four-state: %0d core and %0d hclk samples after reset, %0d unknown", core_samples, ahb_samples, unknown_samples);
-    if (unknown_samples == 0 && core_samples > 0 && ahb_samples > 0) $display("FOUR-STATE PASS");
+    if (!a_sent || !b_sent) job_error($sformatf("operand beats not taken (A %b, B %b)", a_sent, b_sent));
+    if (result_beats != 2) job_error($sformatf("%0d result beats where the job gives 2", result_beats));
+    $display("four-state: job on tag %0d gave %0d result beats", JOB_TAG, result_beats);
+    if (unknown_samples == 0 && job_errors == 0 && core_samples > 0 && ahb_samples > 0) $display("FOUR-STATE PASS");
     else $display("FOUR-STATE FAIL");
     $finish;
   end

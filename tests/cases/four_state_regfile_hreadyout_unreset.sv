@@ -31,6 +31,8 @@ module mayfly_regfile (
 
   localparam logic [31:0] UNIT_ID = 32'h4d534a55;
 
+  logic        hresetn_sync;
+  logic        rst_n;
   logic        acknowledge_sync;
   logic        ready_sync;
   logic        irq_sync;
@@ -46,6 +48,17 @@ module mayfly_regfile (
   logic [7:0]  address_phase_address;
   logic        address_phase_write;
   logic [31:0] local_read_data;
+
+  // An asynchronous assertion of hresetn reaches this domain's flops only through two stages, on one edge.
+  // The release is synchronous to hclk and is taken straight from the pin, so that an access in the first
+  // cycle after it is served.
+  mayfly_sync u_hresetn_sync (
+    .clk (hclk),
+    .d   (hresetn),
+    .q   (hresetn_sync)
+  );
+
+  assign rst_n = hresetn || hresetn_sync;
 
   // synchronizers from the core domain
   mayfly_sync u_acknowledge_sync (
@@ -68,7 +81,7 @@ module mayfly_regfile (
 
   // interrupt held low while this domain is in reset
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (!rst_n) begin
       running <= 1'b0;
     end else begin
       running <= 1'b1;
@@ -93,13 +106,14 @@ module mayfly_regfile (
   end
 
   // A new request waits for the previous acknowledge to fall, so the core
-  // never sees a request that it could mistake for the one before.
-  assign launch = hresetn && launch_pending && ready_sync && !acknowledge_sync;
+  // never sees a request that it could mistake for the one before. It also waits for the synchronized
+  // reset, so a reset asserted again within two cycles of its release cannot split a launch.
+  assign launch = hresetn_sync && launch_pending && ready_sync && !acknowledge_sync;
   assign answered = request && ready_sync && acknowledge_sync;
 
   // transfer sequence
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (!rst_n) begin
       // hreadyout left without its reset, so it holds the unknown start value
       hresp <= 1'b0;
       launch_pending <= 1'b0;
@@ -108,7 +122,7 @@ module mayfly_regfile (
       if (!ready_sync) begin
         launch_pending <= 1'b0;
         hresp <= 1'b1;
-      end else if (!acknowledge_sync) begin
+      end else if (launch) begin
         launch_pending <= 1'b0;
         request <= 1'b1;
       end

@@ -1,0 +1,219 @@
+module hresetn_assert_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real HCLK_PERIOD_NS = 2.5;
+  localparam real CORE_PERIOD_NS = 0.8889;
+  localparam int AHB_RESET_CYCLES = 10;
+  localparam real DRIVE_NS = 0.2;
+  localparam real WINDOW_NS = 0.02;
+
+  localparam logic [11:0] DESCRIPTOR_10 = 12'h428;
+  localparam logic [11:0] DESCRIPTOR_5 = 12'h414;
+  localparam logic [11:0] DESCRIPTOR_7 = 12'h41c;
+  localparam logic [31:0] DATA_10 = 32'h0a0a_1010;
+  localparam logic [31:0] DATA_5 = 32'h5555_0505;
+  localparam logic [31:0] DATA_7 = 32'h7777_0707;
+  localparam logic [31:0] DATA_AFTER = 32'hdead_beef;
+
+  logic hclk = 0;
+  logic core_clk = 0;
+  logic hresetn = 0;
+  logic hsel = 0;
+  logic [11:0] haddr = '0;
+  logic [1:0] htrans = '0;
+  logic hwrite = 0;
+  logic [2:0] hsize = 3'b010;
+  logic [31:0] hwdata = '0;
+  logic data_phase = 0;
+  wire hready;
+  wire hreadyout;
+  wire hresp;
+  wire [31:0] hrdata;
+  wire irq;
+  wire request;
+  wire request_write;
+  wire [7:0] request_address;
+  wire [31:0] request_write_data;
+  logic acknowledge = 0;
+
+  assign hready = !data_phase || hreadyout === 1'b1;
+
+  mayfly_regfile dut (
+    .hclk               (hclk),
+    .hresetn            (hresetn),
+    .hsel               (hsel),
+    .haddr              (haddr),
+    .htrans             (htrans),
+    .hwrite             (hwrite),
+    .hsize              (hsize),
+    .hwdata             (hwdata),
+    .hready             (hready),
+    .hreadyout          (hreadyout),
+    .hresp              (hresp),
+    .hrdata             (hrdata),
+    .irq                (irq),
+    .request            (request),
+    .request_write      (request_write),
+    .request_address    (request_address),
+    .request_write_data (request_write_data),
+    .acknowledge        (acknowledge),
+    .response_read_data (32'h0),
+    .response_error     (1'b0),
+    .core_ready         (1'b1),
+    .core_irq           (1'b0)
+  );
+
+  initial forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+
+  initial begin
+    #(0.31);
+    forever #(CORE_PERIOD_NS / 2.0) core_clk = ~core_clk;
+  end
+
+  // core side: two-stage synchronizer of the request, one execution a request, acknowledge until the request falls
+  logic request_meta = 0;
+  logic request_seen = 0;
+  string executed [$];
+
+  always @(posedge core_clk) begin
+    request_meta <= request;
+    request_seen <= request_meta;
+    if (request_seen === 1'b1 && !acknowledge) begin
+      executed.push_back($sformatf("%s %h %h", request_write ? "write" : "read", request_address, request_write_data));
+      acknowledge <= 1;
+    end else if (request_seen === 1'b0) begin
+      acknowledge <= 0;
+    end
+  end
+
+  int failures = 0;
+
+  task automatic fail(string text);
+    failures++;
+    $display("HRESETN FAIL %s at %0.3f ns", text, $realtime);
+  endtask
+
+  function automatic string access(logic [11:0] address, logic [31:0] data);
+    return $sformatf("write %h %h", {address[11:9] == 3'b010, address[8:2]}, data);
+  endfunction
+
+  // address phase, then the data phase until hreadyout; abandoned when hresetn falls
+  task automatic write(logic [11:0] address, logic [31:0] data, output bit completed, input bit aligned = 0);
+    completed = 0;
+    if (!aligned) begin
+      @(posedge hclk);
+      #(DRIVE_NS);
+    end
+    hsel = 1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = 1;
+    @(posedge hclk);
+    #(DRIVE_NS);
+    hsel = 0;
+    htrans = 2'b00;
+    hwrite = 0;
+    hwdata = data;
+    data_phase = 1;
+    forever begin
+      @(posedge hclk);
+      if (hresetn !== 1'b1) break;
+      if (hreadyout === 1'b1) begin
+        if (hresp !== 1'b0) fail($sformatf("write of %h to %h ended with hresp %b", data, address, hresp));
+        completed = 1;
+        break;
+      end
+    end
+    #(DRIVE_NS);
+    data_phase = 0;
+  endtask
+
+  task automatic release_reset();
+    repeat (AHB_RESET_CYCLES) @(posedge hclk);
+    #(DRIVE_NS);
+    hresetn = 1;
+  endtask
+
+  task automatic settle();
+    repeat (8) @(posedge hclk);
+    if (request !== 1'b0 || acknowledge !== 1'b0) fail($sformatf("request %b and acknowledge %b still up", request, acknowledge));
+  endtask
+
+  // The fall of hresetn is swept over the abandoned write. A fall at an edge leaves that edge's flops free to
+  // read it either way, which the window models as unknown.
+  task automatic run_case(string name, int edge_offset, real fall_ns, bit window, bit after_release = 0);
+    bit completed;
+    executed.delete();
+    write(DESCRIPTOR_10, DATA_10, completed);
+    if (!completed) fail($sformatf("%s: the write to DESCRIPTOR[10] did not complete", name));
+    settle();
+    executed.delete();
+    if (after_release) begin
+      @(posedge hclk);
+      #(DRIVE_NS);
+      hresetn = 0;
+      repeat (AHB_RESET_CYCLES) @(posedge hclk);
+      #(DRIVE_NS);
+      hresetn = 1;
+    end
+    fork
+      write(DESCRIPTOR_5, DATA_5, completed, after_release);
+      begin
+        // edge 0 takes the address phase and edge 1 launches the request
+        do @(negedge hclk); while (!(hsel && htrans[1]));
+        repeat (edge_offset) @(negedge hclk);
+        if (window) begin
+          #(HCLK_PERIOD_NS / 2.0 - WINDOW_NS);
+          hresetn = 1'bx;
+          #(2 * WINDOW_NS);
+        end else begin
+          #(1.5 * HCLK_PERIOD_NS + fall_ns);
+        end
+        hresetn = 0;
+        @(posedge hclk);
+        #(DRIVE_NS);
+        hwdata = DATA_AFTER;
+      end
+    join
+    release_reset();
+    settle();
+    foreach (executed[k])
+      if (executed[k] != access(DESCRIPTOR_5, DATA_5))
+        fail($sformatf("%s: the core executed \"%s\", which software did not issue after its last completed access", name, executed[k]));
+    if (executed.size() > 1) fail($sformatf("%s: the core executed %0d accesses for one write", name, executed.size()));
+    if (hreadyout !== 1'b1 || hresp !== 1'b0 || irq !== 1'b0) fail($sformatf("%s: hreadyout %b, hresp %b, irq %b after reset", name, hreadyout, hresp, irq));
+    if (executed.size() == 1) $display("hresetn: %s: the abandoned write took effect", name);
+    else $display("hresetn: %s: the abandoned write did not take effect", name);
+
+    // the next access after the release is served normally
+    executed.delete();
+    write(DESCRIPTOR_7, DATA_7, completed);
+    if (!completed) fail($sformatf("%s: the write to DESCRIPTOR[7] after reset did not complete", name));
+    settle();
+    if (executed.size() != 1 || executed[0] != access(DESCRIPTOR_7, DATA_7))
+      fail($sformatf("%s: the write to DESCRIPTOR[7] after reset executed %0d accesses", name, executed.size()));
+  endtask
+
+  initial begin
+    release_reset();
+    settle();
+    for (int edge_number = 0; edge_number <= 2; edge_number++)
+      run_case($sformatf("fall in the window of edge %0d", edge_number), edge_number, 0.0, 1);
+    // an access in the first cycle after a release, and hresetn asserted again at the edge after its address phase
+    run_case("fall at edge 1 of the first access after a release", 1, 0.0, 1, 1);
+    for (int step = 0; step < 20; step++)
+      run_case($sformatf("fall %0.2f ns from edge 1", 0.25 * step - 2.5), 0, 0.25 * step - 2.5, 0);
+    if (failures == 0) $display("HRESETN PASS");
+    else $display("HRESETN FAIL %0d failures", failures);
+    $finish;
+  end
+
+  initial begin
+    #(20000);
+    $display("HRESETN FAIL time-out");
+    $finish;
+  end
+
+endmodule

@@ -38,7 +38,7 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 | mutants caught, all / control | 85% / 70% | lane 26 of 30 and 18 of 20; top 30 of 30 and 18 of 20 | `signoff --only mutants` |
 | memory BIST on all 42 macros | passes, and fails on an injected fault | passes on RTL (`test=bist`), and `test=bist_stuck` flags exactly the six faulted macros; `make bist-gates` passes all 42 on run 18's final netlists | bench, 18 |
 | scan chains | at most 1,000 flops, one domain each | lane 8 chains of 609 to 616 flops; the top has 16 chains of its own (at most 827 flops); `make scan-shift` passes all 48 chains of run 18's final netlists | 18 |
-| no control output unknown after reset | none | none (four-state Icarus, unit and lane; the dispatcher in Yosys's elaborated form) | `make four-state` |
+| no control output unknown after reset | none | none, with one job through both operand ports and the result port (four-state Icarus, unit and lane; the dispatcher in Yosys's elaborated form) | `make four-state` |
 
 ## Open items
 
@@ -61,6 +61,8 @@ RTL freeze was declared at commit `aed0971`. Changes after it, each with its rea
 | full-rate intake: one-window segments through two transfer queues per operand, a four-beat feed | design review S1 (intersection at 2.0 results a cycle against 4), reviewed before its RTL (design review, intake section) | bench `test=intersect_rate` (3.9844) and nine intake runs |
 | descriptor valid bits in core-domain flops | design review S6 (an unwritten descriptor could read valid after power-up or BIST) | bench `test=descriptor_valid`, `test=bist_stuck` |
 | sixteen top scan chains | the intake's 6,152 flops, at most 1,000 flops a chain | `make scan-shift` (passes on run 18's final netlists) |
+| the operand feed reads a beat's end at an unsigned index (`limit[half ? BEAT_ELEMENTS : HALF_BEAT_ELEMENTS]`) | a signed index read `limit[-8]`, outside the vector, for a cursor in the upper half of a beat, which reads unknown in a four-state simulation (IEEE 1800-2017, 11.5.1); in the check's elaborated dispatcher the job's full beat stalled and gave no result | `make four-state` carries one job through both operand ports and the result port, and fails on the old feed (`make four-state-selftest`) |
+| `hresetn`'s assertion passes a two-stage synchronizer, its release reaches the `hclk` flops directly, and a request launches only on the synchronized reset; the minimum low time is 10 `hclk` cycles | an asynchronous assertion at the launch edge could start a request whose address and data came from two accesses | `make hresetn-assert`, which fails on the old register file (`make hresetn-assert-selftest`) |
 
 ## Layout of the repository
 
@@ -84,7 +86,7 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the function checks of both levels (`signoff run ... --only lock,design,bench,coverage,mutants`), the lane flow through global placement with its floorplan, scan and SLVT checks, the top's synthesis, `signoff run --early` on both levels, the latency test, all 21 bench runs and the four-state check, and ends with a count of passed and failed steps. The lane flow, the top's synthesis and the bench runs go as three chains beside the function checks; from a clean clone of commit `4806b33` it passed all nine steps in 13 min 26 s, beside a sign-off run and the project's flat-timing and IR checks (commit `bf2cdda`: 12 min 14 s beside a detailed route on eight threads).
+The test command is `make ci`, which `.ci/run` calls. It runs the function checks of both levels (`signoff run ... --only lock,design,bench,coverage,mutants`), the lane flow through global placement with its floorplan, scan and SLVT checks, the top's synthesis, `signoff run --early` on both levels, the latency test, all 21 bench runs, the four-state check and the `hresetn` assertion check, and ends with a count of passed and failed steps. The lane flow, the top's synthesis and the bench runs go as three chains beside the function checks; from a clean clone of commit `4806b33` it passed all nine steps in 13 min 26 s, beside a sign-off run and the project's flat-timing and IR checks (commit `bf2cdda`: 12 min 14 s beside a detailed route on eight threads).
 
 `make signoff` builds both levels from a clean checkout to GDS, runs `signoff run --record` on the lane and then the top, and runs the project's own checks on the results. It takes hours and runs outside CI.
 
@@ -98,9 +100,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs the function check
 | `make bist-gates` | memory BIST of all 42 macros on the final netlists of the top and its lanes |
 | `make flat-timing` | flat timing of the top with its four lanes, `func` and `shift` at SS and FF, from sign-off's netlists and parasitics |
 | `make ir-scaled` | static IR of VDD and VSS at 1.25 times the workload's power, both levels |
-| `make four-state` | four-state Icarus run of the unit and a lane after reset |
+| `make four-state` | four-state Icarus run of the unit and a lane after reset, with one job through both operand ports and the result port |
+| `make hresetn-assert` | the register file with an asynchronous `hresetn` assertion swept over an abandoned write, each edge's capture window modelled as unknown |
 | `make lane-check`, `make sju-check` | floorplan, scan, utilization, channel and SLVT checks |
-| `make own-checks-selftest`, `make netlist-sim-selftest`, `make four-state-selftest` | each own check run on its bad inputs in `tests/cases/`, passing only when the check fails |
+| `make own-checks-selftest`, `make netlist-sim-selftest`, `make four-state-selftest`, `make hresetn-assert-selftest` | each own check run on its bad inputs in `tests/cases/`, passing only when the check fails |
 | `scripts/run_bench.sh` | bench runs outside sign-off; `--latency` for the latency test |
 
 `THREADS` sets the thread count of every OpenROAD run (default 4; the results in `runs/` use 8). Each stage saves a database and reruns only when the content of its inputs, thread count included, changes. The `signoff` command is not wrapped or copied; where it cannot serve, a `tool:` row in `signoff/pending` says so.
