@@ -45,8 +45,8 @@ The plan was reviewed against the requirements before design work began. Each ro
    * - R7
      - With ``hresetn`` through a synchronizer, a write in the first address phase after release was lost while ``hreadyout`` completed it.
      - serious
-     - ``hresetn`` is used directly as a synchronous reset and timed as an AHB input.
-     - bench ``test=reset_ahb`` (write in the first address phase after release, read back)
+     - The release of ``hresetn`` reaches the ``hclk`` domain directly and is timed as an AHB input. Only its assertion passes a synchronizer.
+     - bench ``test=reset_ahb`` (write in the first address phase after release, read back), ``make hresetn-assert``
    * - R8
      - A core reset during a register handshake cleared only the core half, so a held request ran twice or reported ERROR after taking effect.
      - serious

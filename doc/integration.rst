@@ -95,8 +95,8 @@ Resets
      - 24 ``core_clk`` cycles
      - ``core_clk`` running
    * - ``hresetn``
-     - released synchronously to ``hclk`` and timed as an AHB-Lite input
-     - 8 ``hclk`` cycles (20 ns)
+     - asserted at any time and synchronized inside, released synchronously to ``hclk`` and timed as an AHB-Lite input
+     - 10 ``hclk`` cycles (25 ns)
      - ``hclk`` running
 
 Each reset acts on its own domain only. The interface reference gives the state of the ports during each reset and the first transfer after it.

@@ -23,23 +23,24 @@ Clocks and resets
      - AHB-Lite clock, 400 MHz (2.5 ns), asynchronous to ``core_clk``
    * - ``hresetn``
      - in
-     - AHB-Lite reset, active low, released synchronously to ``hclk``
+     - AHB-Lite reset, active low, asserted at any time and released synchronously to ``hclk``
+
+``hclk`` may stop between transfers. Both domains keep their state, the next access is served normally, and ``irq`` follows ``ERROR`` within four ``hclk`` cycles after ``hclk`` restarts.
 
 ``core_rst_n`` is synchronized to ``core_clk`` on both edges, so the core domain enters and leaves reset on a ``core_clk`` edge three cycles after the port changes. ``core_clk`` must run while ``core_rst_n`` is low. The minimum low time is 24 ``core_clk`` cycles, which is longer than three ``hclk`` periods and covers the synchronizer, the reset pipeline into the lanes and the report of the reset state to the ``hclk`` domain.
 
-``hresetn`` is used directly as a synchronous reset of the ``hclk`` domain, so ``hclk`` must run while it is low. The minimum low time is 8 ``hclk`` cycles (20 ns), which is longer than three ``core_clk`` periods and covers the request handshake into the core domain.
+The assertion of ``hresetn`` is synchronized to ``hclk``, so the ``hclk`` domain enters reset on the third or fourth ``hclk`` edge after the port falls. Its release is taken directly, so the domain leaves reset on the first ``hclk`` edge after the port rises. ``hclk`` must run while ``hresetn`` is low. The minimum low time is 10 ``hclk`` cycles (25 ns), which covers the synchronizer and the request handshake into the core domain.
 
 Each reset acts on its own domain only. The other domain keeps running and keeps its state.
 
-While the core domain is in reset, and until it has left reset:
+While the core domain is in reset, and until it has left reset, ``s_a_tready``, ``s_b_tready`` and ``m_r_tvalid`` are low, so no beat is taken or given. From three ``hclk`` cycles after the core enters reset until it has left reset:
 
-- ``s_a_tready``, ``s_b_tready`` and ``m_r_tvalid`` are low, so no beat is taken or given;
 - every AHB access to a core-domain register or descriptor ends with an ERROR response;
 - ``RESET_STATUS.core_ready`` reads 0.
 
 A core reset discards every job in flight, the results not yet sent, the error bits and the BIST state, and it clears the ``valid`` bit of every descriptor. The other descriptor fields keep their values. After the core leaves reset, the first operand beat is accepted in the cycle in which ``tready`` is first seen high, and ``RESET_STATUS.core_ready`` reads 1 within four ``hclk`` cycles.
 
-While the ``hclk`` domain is in reset, ``hreadyout`` is high, ``hresp`` is OKAY and ``irq`` is low. An access whose address phase is in the first ``hclk`` cycle after ``hresetn`` rises is served normally.
+While the ``hclk`` domain is in reset, ``hreadyout`` is high, ``hresp`` is OKAY and ``irq`` is low. An access whose address phase is in the first ``hclk`` cycle after ``hresetn`` rises is served normally, and a core-domain access there takes one more wait state.
 
 Operand ports
 -------------
@@ -89,7 +90,7 @@ Element i is present when ``tkeep[8i+7:8i]`` is all ones. In a beat that holds e
 
 The tag of a fiber is the tag field of element 0 of its first beat. The tag fields of later elements and beats are not read. Bits 6:0 of A's tag select the job's descriptor.
 
-A job is one A fiber and one B fiber. Both streams present the fibers of successive jobs in the same order, so the n-th A fiber and the n-th B fiber form the n-th job. The two streams need not be aligned in time: the unit takes each stream's beats as far as its buffering allows.
+A job is one A fiber and one B fiber. Both streams present the fibers of successive jobs in the same order, so the n-th A fiber and the n-th B fiber form the n-th job. The two streams need not be aligned in time, and the unit takes each stream's beats as far as its buffering allows. A source must present each stream's beats without waiting for transfers on the other stream, because the unit can hold one stream until the other's beats of the same window arrive.
 
 Result port
 -----------
@@ -181,9 +182,9 @@ Each ``valid`` bit is held in a register of its own. It is cleared by a core res
 
 A read of ``DESCRIPTOR[i]`` returns the ``valid`` register in bit 0, which is the value that a job would use. The other bits return the last value written, or an undefined value if the descriptor has not been written since power-up or the last BIST run.
 
-A job reads its descriptor once, two to eight ``core_clk`` cycles after its first A beat is taken (later only when several jobs start back to back). A descriptor write that has ended OKAY before that job's first A beat is presented is used by the job. A write that ends while the job's first A beat is presented, or up to 8 ``core_clk`` cycles later, may or may not be used, so the order between them is free. Software must not rewrite a descriptor while a job that uses it may be starting.
+A job reads its descriptor once, two to eight ``core_clk`` cycles after its first A beat is taken (later only when several jobs start back to back). A descriptor write that has ended OKAY before that job's first A beat is presented is used by the job. A write that ends while the job's first A beat is presented, or up to 8 ``core_clk`` cycles and four ``hclk`` cycles later, may or may not be used, so the order between them is free. Software must not rewrite a descriptor while a job that uses it may be starting.
 
-The job's lane mask selects the lanes that its segments can go to. A rotation pointer, at lane 0 after a core reset, chooses the lane: each segment that holds an element goes to the first lane of the mask at or after the pointer, counting cyclically, and the pointer then moves to the lane after it. The pointer persists from job to job. The mask changes throughput, never results. A dense union needs at least two lanes in its mask to reach four results a cycle. A job that gives fewer results than it has elements, such as the intersection under Throughput and latency, needs all four.
+The job's lane mask selects the lanes that its segments can go to. A rotation pointer, at lane 0 after a core reset, chooses the lane: each segment that holds an element goes to the first lane of the mask at or after the pointer, counting cyclically, and the pointer then moves to the lane after it. The pointer persists from job to job. The mask changes throughput, never results. A dense union needs at least two lanes in its mask to reach the rate given under Throughput and latency. A job that gives fewer results than it has elements, such as the intersection under Throughput and latency, needs all four.
 
 Errors and interrupt
 --------------------
@@ -201,7 +202,7 @@ Errors and interrupt
      - ``bad_descriptor``
      - both fibers are taken and dropped, no result beat
 
-When an error bit is set, ``ERROR_TAG`` takes A's tag of the job. Both conditions can be set by one job. ``irq`` is high while any bit of ``ERROR`` that is enabled in ``IRQ_ENABLE`` is set. It follows the register within four ``hclk`` cycles.
+A job sets its error bits when it starts, after the jobs before it, and before ``STATUS.idle`` next reads 1. ``ERROR_TAG`` takes A's tag of every job that raises an error, whether or not the bit was already set. Both conditions can be set by one job. ``irq`` is high while any bit of ``ERROR`` that is enabled in ``IRQ_ENABLE`` is set. It follows the register within four ``hclk`` cycles.
 
 If the hardware sets an error bit in the same cycle in which software clears it, the bit stays set.
 
@@ -248,9 +249,9 @@ AHB-Lite register file
      - out
      - interrupt, active high, level
 
-A transfer starts when ``hsel``, ``htrans[1]`` and ``hready`` are high in an address phase. Address bits 1:0 are ignored. A transfer of any size other than a word ends with an ERROR response and has no effect. An ERROR response takes two cycles, as AHB-Lite defines it. A transfer to an address that is not in the table below ends OKAY, reads zero and has no effect.
+A transfer starts when ``hsel``, ``htrans[1]`` and ``hready`` are high in an address phase. Address bits 1:0 are ignored. A transfer of any size other than a word, at any address, ends with an ERROR response and has no effect. An ERROR response takes two cycles, as AHB-Lite defines it. A word transfer to an address that is not in the table below ends OKAY, reads zero and has no effect. A write to a read-only register and a read of ``BIST_CONTROL`` also end OKAY and have no effect, and the read returns zero.
 
-Registers in the ``hclk`` domain answer with no wait state. Every other register and the descriptor table live in the core domain. An access to them is carried across by a request and acknowledge handshake. A single access takes five wait states. An access whose address phase overlaps the previous access takes six or seven, because each request waits for the previous acknowledge to fall.
+Registers in the ``hclk`` domain answer with no wait state. Every other register and the descriptor table live in the core domain. An access to them is carried across by a request and acknowledge handshake. A single access takes five wait states. An access whose address phase is sampled at the edge that ends the previous core-domain access, or at the next edge, takes five to seven, because each request waits for the previous acknowledge to fall. A descriptor access can take one more while the dispatcher reads the table, and a write that starts the BIST up to three more while the operand ports stop.
 
 .. list-table::
    :header-rows: 1
@@ -271,14 +272,14 @@ Registers in the ``hclk`` domain answer with no wait state. Every other register
      - ``RESET_STATUS``
      - hclk
      - RO
-     - 0
+     - the core's state, not changed by ``hresetn``
      - [0] ``core_ready``: the core domain is out of reset
    * - 0x010
      - ``STATUS``
      - core
      - RO
      - 0x1
-     - [0] ``idle``: no job in flight and no result waiting; [1] ``bist_busy``
+     - [0] ``idle``: no job in flight and no result waiting; [1] ``bist_busy``. A job is in flight from its first beat taken on either port, and ``idle`` follows within two ``core_clk`` cycles.
    * - 0x014
      - ``ERROR``
      - core
@@ -296,7 +297,7 @@ Registers in the ``hclk`` domain answer with no wait state. Every other register
      - core
      - RO
      - 0
-     - [15:0] A's tag of the last job that set an error bit
+     - [15:0] A's tag of the last job that raised an error
    * - 0x020
      - ``BIST_CONTROL``
      - core
@@ -332,9 +333,9 @@ Bits not named read as 0 and ignore writes, except the reserved descriptor bits.
 
 Requests that meet in the register file:
 
-- A core-domain access that is in progress when the core enters reset ends with ERROR. If it was a write, it may or may not have taken effect, because the core can have executed it in the cycles before the reset reached the handshake. Software must repeat such a write. A read that ends ERROR has no effect.
+- A core-domain access that is in progress when the core enters reset ends with ERROR, or with OKAY if it ends within three ``hclk`` cycles after the core enters reset. Either way a write may or may not have taken effect, and software must repeat it after the reset. A read that ends ERROR has no effect.
 - A core-domain access that starts while the core is in reset, or before ``RESET_STATUS.core_ready`` reads 1, ends with ERROR and has no effect.
-- An access in progress when ``hresetn`` is asserted is abandoned. If it was a write, it may or may not take effect. The next access after ``hresetn`` rises is served normally.
+- An access in progress when ``hresetn`` is asserted is abandoned. If it was a write, it may or may not take effect, and no other register or descriptor changes. The next access after ``hresetn`` rises is served normally.
 - A descriptor access and the dispatcher's descriptor read share one port of the table. The dispatcher goes first, and the access waits at most one cycle for it.
 - A descriptor access while the BIST runs ends with ERROR and has no effect.
 
@@ -343,7 +344,9 @@ Memory BIST
 
 The memory BIST runs a March C- test with solid backgrounds on all 42 macros at once: one engine at the top for the descriptor table and the five staging memories, and one engine in each lane for its mask memory and eight value banks.
 
-Writing 1 to ``BIST_CONTROL.start`` starts a run if ``STATUS.idle`` is 1 and no run is busy. Otherwise the write ends with ERROR and has no effect, and the jobs in flight complete with correct results. During a run ``STATUS.bist_busy`` is 1 and ``s_a_tready`` and ``s_b_tready`` are low. When every engine has finished, ``BIST_STATUS.done`` is set, ``pass`` is 1 if no macro failed, and ``BIST_FAIL_LOW`` and ``BIST_FAIL_HIGH`` hold one bit for each macro that failed. A run takes under 4,000 ``core_clk`` cycles. The status of a run stays until the next start or a core reset.
+Writing 1 to ``BIST_CONTROL.start`` starts a run if ``STATUS.idle`` is 1 and no run is busy. Otherwise the write ends with ERROR and has no effect, and the jobs in flight complete with correct results. During a run ``STATUS.bist_busy`` is 1 and ``s_a_tready`` and ``s_b_tready`` are low. When every engine has finished, ``BIST_STATUS.done`` is set, ``pass`` is 1 if no macro failed, and ``BIST_FAIL_LOW`` and ``BIST_FAIL_HIGH`` hold one bit for each macro that failed. A run takes under 4,000 ``core_clk`` cycles. A fail bit can be set before ``done``. The status of a run stays until the next start, which clears ``done``, ``pass`` and the fail bits, or until a core reset.
+
+A start and a job's first operand beat that meet are ordered either way. Either the start ends with ERROR and the job completes, or the run goes first and the job follows it.
 
 .. list-table::
    :header-rows: 1
@@ -385,11 +388,11 @@ Test ports
      - out
      - chain outputs
 
-Chains 0 to 31 run through the lanes, eight a lane (chain 8L+c is chain c of lane L). Chains 32 to 38 run through the top's ``core_clk`` registers and chain 39 through its ``hclk`` registers. In functional use ``scan_en`` and ``scan_mode`` are held low.
+Chains 0 to 31 run through the lanes, eight a lane (chain 8L+c is chain c of lane L). Chains 32 to 46 run through the top's ``core_clk`` registers and chain 47 through its ``hclk`` registers. In functional use ``scan_en`` and ``scan_mode`` are held low.
 
 Throughput and latency
 ----------------------
 
-Each operand port accepts up to one beat a cycle. Two lanes take segments at once and each writes four values a cycle for each operand, so the sustained intake is up to eight elements a cycle for each operand. A dense union, with at least two lanes in the job's lane mask and ``m_r_tready`` held high, gives four results a cycle at the result port apart from a partial beat at the end of each job. An intersection with A at 16k to 16k+7 and B at 16k to 16k+3 and 16k+8 to 16k+11 for every k, with all four lanes in its mask and both ports at one beat a cycle, gives at least 3.98 results a cycle over a job of 512 windows.
+Each operand port accepts up to one beat a cycle. Two lanes take segments at once and each writes four values a cycle for each operand, so the sustained intake is up to eight elements a cycle for each operand. A dense union, with at least two lanes in the job's lane mask and ``m_r_tready`` held high, gives at least 3.98 results a cycle at the result port over a job of 256 windows or more. An intersection with A at 16k to 16k+7 and B at 16k to 16k+3 and 16k+8 to 16k+11 for every k, with all four lanes in its mask and both ports at one beat a cycle, gives at least 3.98 results a cycle over a job of 512 windows.
 
 From the cycle in which a lane reads a window's masks to the cycle in which that window's first result beat is valid on ``m_r_tdata``, without contention, at most 13 cycles pass.

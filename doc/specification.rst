@@ -292,7 +292,7 @@ Resets
 
 ``core_rst_n`` passes through two plain flops on both edges, so assertion as well as release reaches every core flop as a timed synchronous reset on one ``core_clk`` edge. An asynchronous assertion would reach the reset gates of different flops on different edges, so a write enable could be captured while its address was already cleared. ``scan_mode`` selects the port instead of the synchronizer, so the reset is controllable in test. Each lane registers its reset input once more. Every core flop with a reset uses it synchronously, because ASAP7 scan flops have no asynchronous reset. The core reset clears the descriptor valid flops but not the descriptor macro.
 
-``hresetn`` is released synchronously to ``hclk`` by the AHB-Lite system and is used directly as the synchronous reset of the ``hclk`` domain, so a transfer in the first address phase after release meets flops that are already out of reset.
+``hresetn`` can be asserted at any time and is released synchronously to ``hclk`` by the AHB-Lite system. Its assertion passes two plain flops (``u_regfile.u_hresetn_sync``) before it reaches the ``hclk`` domain's flops, so they all enter reset on one edge, for the same reason as the core reset. The domain's reset is the port or the synchronizer's output, so the release reaches every flop directly, as a timed input, and a transfer in the first address phase after release meets flops that are already out of reset. A request is launched only while the synchronizer's output is high, because an assertion within two cycles of a release reaches the flops directly, and the launch and the request's payload must never read it on different edges.
 
 The crossing's address, write flag and write data registers have no reset. They load only when a new request is launched, after the acknowledge has been seen low, and hold until the acknowledge has been seen low again. A reset of the ``hclk`` domain therefore never changes them while the core captures them.
 
@@ -310,8 +310,8 @@ The minimum reset lengths in the interface reference cover these paths:
      - synchronizer (2), lane reset register (1), core ready to ``hclk`` (2 ``hclk``, about 6 ``core_clk``), withdrawal of the request and its acknowledge (about 8 ``core_clk``)
      - 24 ``core_clk``
    * - ``hresetn``
-     - request low through the core synchronizer (2 ``core_clk``), acknowledge low back through the ``hclk`` synchronizer (2 ``hclk``)
-     - 8 ``hclk``
+     - assertion synchronizer (2 ``hclk``, and 1 for a fall at an edge), request low through the core synchronizer (2 ``core_clk``), acknowledge low back through the ``hclk`` synchronizer (2 ``hclk``)
+     - 10 ``hclk``
 
 Memory BIST
 -----------
@@ -400,7 +400,7 @@ Throughput
 
 The figures were measured on the RTL with ``scripts/run_bench.sh`` (its default runs). The latency test (``scripts/run_bench.sh --latency``) gives 12 cycles against the limit of 13.
 
-A dense union keeps a lane's four banks per operand busy with writes while it ingests, so a lane starts joining a segment only after it has taken all of it. Every segment of a dense job is one window of 16 transfers per operand, which the lane takes in 16 cycles and joins in 16, so two lanes in the job's mask are enough for four results a cycle. The workload's only gaps are 16 cycles inside its two-window job and 2 at the start of its eight-window job.
+A dense union keeps a lane's four banks per operand busy with writes while it ingests, so a lane starts joining a segment only after it has taken all of it. Every segment of a dense job is one window of 16 transfers per operand, which the lane takes in 16 cycles and joins in 16, so two lanes in the job's mask are enough to sustain four results a cycle over a long job. The workload's only gaps are 16 cycles inside its two-window job and 2 at the start of its eight-window job.
 
 The intake needs eight elements a cycle per operand when a segment gives fewer results than it has elements. The case that sets it is an intersection with A at 16k to 16k+7 and B at 16k to 16k+3 and 16k+8 to 16k+11: each pair of beats gives four results. A one-window segment then holds 32 elements per operand, eight transfers, and 16 results. It arrives in four cycles, while its lane takes nine (eight transfers and the converter's close cycle). The next segment arrives in the following four cycles and goes to the next lane through the other queue, so two lanes take a segment each at any time and the ports stay ready. This needs all four lanes in the job's mask, because a lane cannot read its banks while it ingests and holds at most two segments. A cycle model of the intake gives about 3.1 results a cycle with three lanes and 2.1 with two.
 
