@@ -31,7 +31,7 @@ foreach inst [[block] getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
 # Nets on new or moved cells lose their wires and are routed again.
