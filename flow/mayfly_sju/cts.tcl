@@ -50,6 +50,28 @@ if {$step eq "tree"} {
     lappend fed $input
   }
   feed_block_pins [concat $fed $lanes $memories] $clock_port $clock_root_buffer $clock_leg_length
+
+  # The port's net reached the feeds' 18 first buffers and the tree's root, 20 um above the edge and 36 um across,
+  # and behind the SDC's driving cell read 0.38 to 0.42 ns of slew at SS against 0.32 ns (run 18 at sign-off,
+  # 19 pins). One buffer beside the port pin takes them all, so that the port drives one input; every branch
+  # gets its delay alike.
+  set port_bterm [[block] findBTerm $clock_port]
+  set port_net [$port_bterm getNet]
+  set loads [$port_net getITerms]
+  set root [odb::dbInst_create [block] [[ord::get_db] findMaster $clock_root_buffer] clkbuf_port]
+  set root_net [odb::dbNet_create [block] $clock_port_net]
+  $root_net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $root_net
+  set pin_box [[lindex [$port_bterm getBPins] 0] getBBox]
+  $root setLocation {*}[nearest_row_site [$pin_box xMin] [dbu 10.0]]
+  $root setPlacementStatus PLACED
+  detailed_placement
+  puts "clock tree: clkbuf_port drives [llength $loads] loads from the port"
   save_stage 6_1_tree
   exit
 }
@@ -69,7 +91,7 @@ set east [[[block] findInst u_lane2] getBBox]
 set die [[block] getDieArea]
 set strips [list [list 0 0 [expr {[$west xMin] - 1}] [$die yMax]] [list [expr {[$east xMax] + 1}] 0 [$die xMax] [$die yMax]]]
 equalize_strip_feeds $synth_corner $strips {0 1} $clock_delay_buffer
-delay_tree_root $clock_port $synth_corner $strips 0.0 $clock_delay_buffer
+delay_tree_root $clock_port_net $synth_corner $strips 0.0 $clock_delay_buffer
 delay_plain_leaves $synth_corner $clock_delay_buffer 15.0 18.0
 
 # the lanes' own tree latency, as their views give it
@@ -93,6 +115,14 @@ tune_block_pins $items $synth_corner $clock_delay_buffer
 report_block_clocks $lanes $lane_latency $synth_corner
 report_feeds_at_corners $strips $repair_corners $port_skew_limit
 
+# The clock gates' test-enable nets reach the split gates across the spine: run 18 read up to 2.03 ns of slew at
+# sign-off on u_merge/u_gate_result/u_icg_split_9/SE, and run 21b 611 ps there at global route, after the route
+# stage's slew repair on placement estimates. Each gets its buffer chain here, where the split gates stand.
+source flow/mayfly_sju/test_enable.tcl
+foreach net [test_enable_nets $eco_chain_span] {
+  chain_buffers $net $eco_chain_span
+}
+
 # Port budgets count from the tree's mean arrival, so the constraints are read again on the built tree.
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -100,7 +130,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage_timing 6_cts.before_repair
 
+scaled_signal_wires 1
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+scaled_signal_wires 0
 
 # Hold repair may take the kit's two smaller delay cells, each worth two buffers, so that the operand inputs need
 # fewer cells where the west strip is fullest.

@@ -83,8 +83,9 @@ if {$step eq "global"} {
   }
   pull_out_of_columns $columns
   detailed_placement
-  estimate_parasitics -placement
+  scaled_signal_wires 1
   repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone" -max_passes 10
+  scaled_signal_wires 0
   detailed_placement
   check_placement -verbose
   global_connect

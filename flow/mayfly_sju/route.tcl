@@ -40,8 +40,10 @@ if {$step eq "global"} {
   # stage; a hold pass here made both worse on run 15 (-681.3 ps of setup and -151.9 ps of hold at the stage's
   # end, against -527.9 and -91.9 ps without it).
   global_route -start_incremental
+  # 20% under the slew limit and 10% under the load limits (percent): run 21b's global route read 139 slew pins
+  # on its own parasitics after this repair on placement estimates
   estimate_parasitics -placement
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 10
   detailed_placement -max_displacement {2000 400}
   global_route -end_incremental -allow_congestion -congestion_report_file [report_file 7_1_global_route.incremental_congestion.rpt]
   check_placement -verbose -report_file_name [report_file 7_1_global_route.placement.rpt]

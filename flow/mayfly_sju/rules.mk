@@ -73,7 +73,7 @@ sju-eco: $(SJU_BUILD)/7_3_eco.odb
 sju-final: $(SJU_BUILD)/final/mayfly_sju.gds
 
 $(SJU_BUILD)/cts.hash: FORCE | $(SJU_BUILD)/5_detail.odb
-	$(call stamp,$(SJU_BUILD)/5_detail.odb flow/mayfly_sju/cts.tcl flow/mayfly_sju/clock_gates.tcl $(sju_flow_routed),$(SJU_THREADS))
+	$(call stamp,$(SJU_BUILD)/5_detail.odb flow/mayfly_sju/cts.tcl flow/mayfly_sju/clock_gates.tcl flow/mayfly_sju/test_enable.tcl $(sju_flow_routed),$(SJU_THREADS))
 
 $(SJU_BUILD)/6_1_tree.odb: $(SJU_BUILD)/cts.hash
 	$(call sju_run,6_1_tree,STEP=tree $(OPENROAD) -no_init -no_splash -exit flow/mayfly_sju/cts.tcl)
@@ -93,30 +93,20 @@ $(SJU_BUILD)/drt.hash: FORCE | $(SJU_BUILD)/7_1_global_route.odb
 $(SJU_BUILD)/7_2_detail_route.odb: $(SJU_BUILD)/drt.hash
 	$(call sju_run,7_2_detail_route,STEP=detail $(OPENROAD) -no_init -no_splash -exit flow/mayfly_sju/route.tcl)
 
-# slew, load, setup and hold repair on the routed top, timed on its extracted wires, and a reroute of what
-# changed, in three rounds: round 2 repairs round 1's result on wires that are all extracted, and cuts the port
-# pins back from the edge straps; round 3 buffers the long test-enable nets and routes the whole top again
-eco_round1 := ECO_INPUT=7_2_detail_route ECO_STAGE=7_3_eco1 ECO_ROUND=1
-eco_round2 := ECO_INPUT=7_3_eco1 ECO_STAGE=7_3_eco2 ECO_ROUND=2
-eco_round3 := ECO_INPUT=7_3_eco2 ECO_STAGE=7_3_eco ECO_ROUND=3
+# slew, load, setup and hold repair on the routed top, timed on its extracted wires, and the repaired top routed
+# again from a fresh global route with the clock nets' wires kept (eco.tcl, round 3). The tree stage's port pins
+# and test-enable chains leave rounds 1 and 2 nothing to do; they are kept for the tops of runs 17 to 22b.
+eco_round := ECO_INPUT=7_2_detail_route ECO_STAGE=7_3_eco ECO_ROUND=3
 eco_tcl := $(OPENROAD) -no_init -no_splash -exit flow/mayfly_sju/eco.tcl
 
 $(SJU_BUILD)/eco.hash: FORCE | $(SJU_BUILD)/7_2_detail_route.odb
-	$(call stamp,$(SJU_BUILD)/7_2_detail_route.odb flow/mayfly_sju/eco.tcl scripts/eco_route.sh $(sju_flow_routed),$(SJU_THREADS))
+	$(call stamp,$(SJU_BUILD)/7_2_detail_route.odb flow/mayfly_sju/eco.tcl flow/mayfly_sju/test_enable.tcl scripts/eco_route.sh $(sju_flow_routed),$(SJU_THREADS))
 
 $(SJU_BUILD)/7_3_eco.odb: $(SJU_BUILD)/eco.hash
-	$(call sju_run,7_3_eco1_extract,$(eco_round1) STEP=extract $(eco_tcl))
-	$(call sju_run,7_3_eco1_repair,$(eco_round1) STEP=repair $(eco_tcl))
-	@echo 7_3_eco1_route
-	@$(sju_env) $(eco_round1) scripts/eco_route.sh $(SJU_BUILD) $(SJU_LOGS) $(eco_tcl)
-	$(call sju_run,7_3_eco2_extract,$(eco_round2) STEP=extract $(eco_tcl))
-	$(call sju_run,7_3_eco2_repair,$(eco_round2) STEP=repair $(eco_tcl))
-	@echo 7_3_eco2_route
-	@$(sju_env) $(eco_round2) scripts/eco_route.sh $(SJU_BUILD) $(SJU_LOGS) $(eco_tcl)
-	$(call sju_run,7_3_eco_extract,$(eco_round3) STEP=extract $(eco_tcl))
-	$(call sju_run,7_3_eco_repair,$(eco_round3) STEP=repair $(eco_tcl))
+	$(call sju_run,7_3_eco_extract,$(eco_round) STEP=extract $(eco_tcl))
+	$(call sju_run,7_3_eco_repair,$(eco_round) STEP=repair $(eco_tcl))
 	@echo 7_3_eco_route
-	@$(sju_env) $(eco_round3) scripts/eco_route.sh $(SJU_BUILD) $(SJU_LOGS) $(eco_tcl)
+	@$(sju_env) $(eco_round) scripts/eco_route.sh $(SJU_BUILD) $(SJU_LOGS) $(eco_tcl)
 
 $(SJU_BUILD)/final.hash: FORCE | $(SJU_BUILD)/7_3_eco.odb
 	$(call stamp,$(SJU_BUILD)/7_3_eco.odb flow/mayfly_sju/route.tcl flow/lib/final.tcl scripts/stream_gds.sh $(sju_flow_routed) $(LANE_VIEWS)/final/mayfly_lane.gds,$(SJU_THREADS))

@@ -6,6 +6,8 @@ set sdc_func constraints/mayfly_sju.sdc
 set sdc_shift constraints/mayfly_sju_shift.sdc
 
 set clock_port core_clk
+# the net behind the port's own buffer, which feeds the tree's root and the blocks' and strips' feeds
+set clock_port_net clknet_port
 set clock_period 888.9
 
 # macros of the top and the hardened lane
@@ -46,7 +48,7 @@ set merge_band 80.0
 # pins
 set side_pin_layers {M4 M6}
 set south_pin_layers {M5 M7}
-set pin_depth 0.3
+set pin_depth 0.15
 set result_band 100.0
 set egress_reach 20.0
 
@@ -110,3 +112,6 @@ set route_adjustment 0.25
 # layers, which carry no cell pins, keep less. Over the spine's memory rows M6 is the only horizontal layer.
 set route_layer_adjustments {M2 0.30 M3 0.25 M4 0.25 M5 0.20 M6 0.10 M7 0.10}
 set grt_repair_iterations 300
+
+# placement estimates of signal wires for the setup repairs, against the platform's (top_session.tcl)
+set signal_wire_scale 1.3
