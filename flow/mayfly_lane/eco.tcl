@@ -55,7 +55,9 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
+# The incremental global route of the 8 ps repair (153 hold buffers) ran 30 minutes in its maze stage without
+# ending, so the detailed route, with its 64 iterations, takes the last congestion.
+global_route -end_incremental -allow_congestion -congestion_report_file [report_file 6_3_eco.incremental_congestion.rpt]
 global_connect
 detail_route_stage 6_3_eco 64
 save_stage 6_3_eco
