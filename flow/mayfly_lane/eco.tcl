@@ -32,7 +32,21 @@ foreach inst [[block] getInsts] {
 }
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
+
+# Only the new cells move. With every cell free, the legalisation of the 8 ps repair moved enough cells that
+# 2,321 nets were routed again, and the detours cost up to 132 ps of output setup and 10 slew pins at SS.
+set locked {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $locations $name]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Nets on new or moved cells lose their wires and are routed again.
 set touched [dict create]
@@ -55,8 +69,6 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: [dict size $touched] nets routed again"
-# The incremental global route of the 8 ps repair (153 hold buffers) ran 30 minutes in its maze stage without
-# ending, so the detailed route, with its 64 iterations, takes the last congestion.
 global_route -end_incremental -allow_congestion -congestion_report_file [report_file 6_3_eco.incremental_congestion.rpt]
 global_connect
 detail_route_stage 6_3_eco 64
