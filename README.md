@@ -8,7 +8,7 @@ The routed top of run 18 after its ECO stage's two rounds: the four lanes in two
 
 **Status.** The lane is signed off; the top is not.
 
-- **Lane.** `signoff run signoff/mayfly_lane.toml --record` gives SIGNOFF PASS with 28 checks at commit `69b2538`, whose lane inputs this commit leaves unchanged, on run 10's layout, which the intake change leaves unchanged (the lane's netlist has the same md5), with the new bench and its mutants (`runs/signoff.csv`). `--release` gives SIGNOFF PASS with 29 checks, the record check included.
+- **Lane.** Run 26 (`runs/26_lane_hold_margin.rst`) is the lane rebuilt from synthesis with its ECO's hold repair at the lane's 8 ps margin. `signoff run signoff/mayfly_lane.toml --record` gives SIGNOFF PASS with 28 checks at commit `8def9f4` (`runs/signoff.csv`): setup +3.6 ps at SS and hold +7.5 ps at FF, so the 8 ps that the repair aimed for is missed by 0.5 ps at sign-off while hold is met.
 - **Top.** Run 18 (`runs/18_top_second_eco.rst`) is run 17's routed top on the full-rate RTL with a second ECO round: repair on wires that are all extracted, and the port pins cut back to 0.15 um, clear of the edge straps; its route reaches zero violations. `signoff run signoff/mayfly_sju.toml --record` on it gives SIGNOFF FAIL (run 18 built by the flow of commit `4247144`, the RTL of `579d8c2`): routing, LVS and DRC now pass (run 17: 136 shorts, one LVS short and 312 DRC markers at the edge pins), and so do clocks, placement, size, structure, design, grid, crossings, equivalence, parasitics, corners, macros, the bench, power, coverage, RTL and the gate-level bench; it misses setup at SS (-184.0 ps on 720 endpoints, against run 17's -451.3 ps) and at TT (-47.1 ps, 1 endpoint), output setup by 3.5 ps, hold by 11.9 ps at SS (3 endpoints behind `m_r_tready`) and 6.7 ps at FF (2 endpoints), 168 slew pins (up to 2.03 ns on the merge's clock-gate test enables), one load pin, and IR (VDD 2.31%, VSS 2.46% against 2.0%, estimates, on run 17's grid), while DRC, like routing and LVS, now passes. Routing, LVS and DRC failed only on their pending rows, since removed; 23 checks pass. `signoff run --release` on run 18's final database (commit `a9c2e14`'s pending list) gives SIGNOFF FAIL with 27 checks passed; it fails IR, slack and electrical, the items of the pending list. The release is not signed off; the listed misses, with their causes and next fixes, are in `signoff/pending`. Run 22b (`runs/22_top_full_reroute.rst`), run 19's third ECO round routed again in full with the clock nets' wires kept (the flow of commit `89920a3`), is the best sign-off record of the top so far: `--record` gives SIGNOFF OPEN with 26 checks passed, clocks among them, and IR, slack and electrical open (`--release` SIGNOFF FAIL with 27 passed, failing those three), with setup -134.3 ps at SS (573 endpoints) and met at TT and FF, hold -6.5, -1.8 and -9.6 ps at SS, TT and FF, and 247 slew pins at SS. Its own checks ran too (scan shift and BIST pass; flat timing fails at -154.8 ps of setup and -11.2 ps of hold at SS; scaled IR as on run 18's grid, `runs/22_top_full_reroute.rst`), but the hand-off package and pictures are still run 18's, so the table below gives run 18's figures.
 - **Function.** Every bench run passes, including the intake's; the intersection at the full feed gives 3.9844 results a cycle against 3.98 and the workload 3.9914.
 
@@ -18,9 +18,9 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 888.9 ps | lane met at sign-off (+2.3 ps at SS); top at sign-off on run 18's final database -184.0 ps at SS (720 of 27,432 endpoints), -47.1 ps at TT (1 endpoint), met at FF, on the lanes' outputs into the merge's staging write data, the transfer queues' paths into the lanes' operand inputs and the merge's result-gate enables (run 17: -451.3 ps); output setup -3.5 ps at SS on one result bit; not signed off | lane 10, top 18 |
-| hold at SS and FF, every mode | no violation | lane met (+3.7 ps at FF, an estimate on the typical-only memory views); top at sign-off on run 18's final database -11.9 ps at SS (3 endpoints behind `m_r_tready`), -7.8 ps at TT and -6.7 ps at FF (2 endpoints, `scan_in[36]` into a transfer-queue entry), in both modes; not signed off | 10, 18 |
-| clock slew at TT, port-register skew | 60 ps, 44.4 ps | lane 56.3 ps and 29.6 ps; top at sign-off on run 18's final database 58.4 ps, and port skew 38.1 ps at SS, 28.3 ps at TT, 30.7 ps at FF; met | 10, 18 |
+| core clock | 888.9 ps | lane met at sign-off (+3.6 ps at SS); top at sign-off on run 18's final database -184.0 ps at SS (720 of 27,432 endpoints), -47.1 ps at TT (1 endpoint), met at FF, on the lanes' outputs into the merge's staging write data, the transfer queues' paths into the lanes' operand inputs and the merge's result-gate enables (run 17: -451.3 ps); output setup -3.5 ps at SS on one result bit; not signed off | lane 26, top 18 |
+| hold at SS and FF, every mode | no violation | lane met (+7.5 ps at FF against the repair's 8 ps margin, an estimate on the typical-only memory views); top at sign-off on run 18's final database -11.9 ps at SS (3 endpoints behind `m_r_tready`), -7.8 ps at TT and -6.7 ps at FF (2 endpoints, `scan_in[36]` into a transfer-queue entry), in both modes; not signed off | 26, 18 |
+| clock slew at TT, port-register skew | 60 ps, 44.4 ps | lane 56.2 ps and 29.7 ps; top at sign-off on run 18's final database 58.4 ps, and port skew 38.1 ps at SS, 28.3 ps at TT, 30.7 ps at FF; met | 26, 18 |
 | lane cells | locked plan 28,500 (estimate 24,000) | 28,433 after synthesis | 10 |
 | top cells | locked plan 34,000 (estimate 15,000) | 50,568 after synthesis, 45,678 without buffers and ties (the size check's count), under the ceiling of 51,000 | 13 |
 | lane utilization | 47% at the start, within 1.5 points | 47.43% at the floorplan | 04 |
@@ -28,14 +28,14 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 | die outline | lane at most 18,340 um2, top at most 112,800 um2, about 1.7 to 1 | lane 177.77 x 103.14 um (18,335 um2); top 450.47 x 250.29 um (112,748 um2), 1.80 to 1 | 10, 13 |
 | channel between lanes | at most 12 um | 11.87 um | 13 |
 | SLVT share | at most 28% | lane 7.17% (final), top 25.32% (run 18 final, 17,469 of 68,983 cells), whole unit 13.2% (`scripts/slvt_share.tcl`) | 10, 18 |
-| static IR drop at the workload's power | lane 0.4%, top 2.0% | lane VDD 0.284%, VSS 0.338%; top at sign-off on run 18's final database VDD 2.31% (at `u_lane2`) and VSS 2.46% (at `u_staging_ram3`), estimates on the SRAM power figures, on run 17's grid; not met | 10, 18 |
-| static IR drop at 1.25 times | 0.5% lane, 2.5% top, 3% summed | lane VDD 0.36%, VSS 0.40%; top VDD 2.89%, VSS 3.06%; summed 3.25% and 3.46% (`make ir-scaled` on run 18's final database, estimates, as on run 17's same grid); not met | 10, 18 |
+| static IR drop at the workload's power | lane 0.4%, top 2.0% | lane VDD 0.281%, VSS 0.318%; top at sign-off on run 18's final database VDD 2.31% (at `u_lane2`) and VSS 2.46% (at `u_staging_ram3`), estimates on the SRAM power figures, on run 17's grid; not met | 26, 18 |
+| static IR drop at 1.25 times | 0.5% lane, 2.5% top, 3% summed | lane VDD 0.35%, VSS 0.40% (run 26); top VDD 2.89%, VSS 3.06%; summed 3.25% and 3.46% (`make ir-scaled` on run 18's final database, estimates, as on run 17's same grid); not met | 10, 18 |
 | DRC, LVS, routing, antennas | no error | lane passes; top at sign-off on run 18's final database: routing, LVS and DRC pass (no judged marker from the deck's 258 rules), where run 17's 0.3 um port pins gave 136 routing shorts, one LVS short and 312 DRC markers at the edge straps; antennas not applicable (the kit has no antenna rules) | 10, 18 |
 | results a cycle, dense unions of 1, 2, 8, 512 windows | at least 3.98 | 3.9914 | bench `test=workload` |
 | results a cycle, intersection at the full feed | at least 3.98 | 3.9844 | bench `test=intersect_rate` |
 | mask read to first result | at most 13 cycles | 12 | `tests/latency_tb.sv` |
 | coverage, lines and branches | 90% | top 99.06% and 98.54% | `signoff --only coverage` |
-| mutants caught, all / control | 85% / 70% | lane 26 of 30 and 18 of 20; top 30 of 30 and 18 of 20 | `signoff --only mutants` |
+| mutants caught, all / control | 85% / 70% | lane 26 of 30 and 18 of 20 (run 26); top 30 of 30 and 18 of 20 | `signoff --only mutants` |
 | memory BIST on all 42 macros | passes, and fails on an injected fault | passes on RTL (`test=bist`), and `test=bist_stuck` flags exactly the six faulted macros; `make bist-gates` passes all 42 on run 18's final netlists | bench, 18 |
 | scan chains | at most 1,000 flops, one domain each | lane 8 chains of 609 to 616 flops; the top has 16 chains of its own (at most 827 flops); `make scan-shift` passes all 48 chains of run 18's final netlists | 18 |
 | no control output unknown after reset | none | none, with one job through both operand ports and the result port (four-state Icarus, unit and lane; the dispatcher in Yosys's elaborated form) | `make four-state` |
