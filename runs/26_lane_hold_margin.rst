@@ -56,4 +56,4 @@ Sign-off
 
    SIGNOFF PASS mayfly_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-with setup +3.6 ps at SS, hold +7.5 ps at FF, clock slew 56.2 ps at TT, port skew 29.7 ps, static IR 0.32% (estimate on the SRAM power figures), 47.7 mW at SS (estimate), and mutants 26 of 30 (control 18 of 20). ``make ir-scaled-lane`` on it reads 0.35% on VDD and 0.40% on VSS at 1.25 times the workload's power (estimates, against 0.5%). The bench's cycle counts moved by six cycles, from the longer ``hresetn`` pulse of the bench (10 ``hclk`` cycles). The lane's views were written again from this database, and the top is built on them.
+with setup +3.6 ps at SS, hold +7.5 ps at FF, clock slew 56.2 ps at TT, port skew 29.7 ps, static IR 0.32% (estimate on the SRAM power figures), 47.7 mW at SS (estimate), and mutants 26 of 30 (control 18 of 20). ``make ir-scaled-lane`` on it reads 0.35% on VDD and 0.40% on VSS at 1.25 times the workload's power (estimates, against 0.5%). The bench's cycle counts moved by six cycles, from the longer ``hresetn`` pulse of the bench (10 ``hclk`` cycles). The lane's views were written again from this database, and the top is built on them. ``signoff run signoff/mayfly_lane.toml --release -j 6`` gives SIGNOFF PASS with 29 checks, the record check among them.

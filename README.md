@@ -8,7 +8,7 @@ The routed top of run 18 after its ECO stage's two rounds: the four lanes in two
 
 **Status.** The lane is signed off; the top is not.
 
-- **Lane.** Run 26 (`runs/26_lane_hold_margin.rst`) is the lane rebuilt from synthesis with its ECO's hold repair at the lane's 8 ps margin. `signoff run signoff/mayfly_lane.toml --record` gives SIGNOFF PASS with 28 checks at commit `8def9f4` (`runs/signoff.csv`): setup +3.6 ps at SS and hold +7.5 ps at FF, so the 8 ps that the repair aimed for is missed by 0.5 ps at sign-off while hold is met.
+- **Lane.** Run 26 (`runs/26_lane_hold_margin.rst`) is the lane rebuilt from synthesis with its ECO's hold repair at the lane's 8 ps margin. `signoff run signoff/mayfly_lane.toml --record` gives SIGNOFF PASS with 28 checks at commit `8def9f4` (`runs/signoff.csv`): setup +3.6 ps at SS and hold +7.5 ps at FF, so the 8 ps that the repair aimed for is missed by 0.5 ps at sign-off while hold is met. `--release` gives SIGNOFF PASS with 29 checks, the record check included.
 - **Top.** Run 18 (`runs/18_top_second_eco.rst`) is run 17's routed top on the full-rate RTL with a second ECO round: repair on wires that are all extracted, and the port pins cut back to 0.15 um, clear of the edge straps; its route reaches zero violations. `signoff run signoff/mayfly_sju.toml --record` on it gives SIGNOFF FAIL (run 18 built by the flow of commit `4247144`, the RTL of `579d8c2`): routing, LVS and DRC now pass (run 17: 136 shorts, one LVS short and 312 DRC markers at the edge pins), and so do clocks, placement, size, structure, design, grid, crossings, equivalence, parasitics, corners, macros, the bench, power, coverage, RTL and the gate-level bench; it misses setup at SS (-184.0 ps on 720 endpoints, against run 17's -451.3 ps) and at TT (-47.1 ps, 1 endpoint), output setup by 3.5 ps, hold by 11.9 ps at SS (3 endpoints behind `m_r_tready`) and 6.7 ps at FF (2 endpoints), 168 slew pins (up to 2.03 ns on the merge's clock-gate test enables), one load pin, and IR (VDD 2.31%, VSS 2.46% against 2.0%, estimates, on run 17's grid), while DRC, like routing and LVS, now passes. Routing, LVS and DRC failed only on their pending rows, since removed; 23 checks pass. `signoff run --release` on run 18's final database (commit `a9c2e14`'s pending list) gives SIGNOFF FAIL with 27 checks passed; it fails IR, slack and electrical, the items of the pending list. The release is not signed off; the listed misses, with their causes and next fixes, are in `signoff/pending`. Run 22b (`runs/22_top_full_reroute.rst`), run 19's third ECO round routed again in full with the clock nets' wires kept (the flow of commit `89920a3`), is the best sign-off record of the top so far: `--record` gives SIGNOFF OPEN with 26 checks passed, clocks among them, and IR, slack and electrical open (`--release` SIGNOFF FAIL with 27 passed, failing those three), with setup -134.3 ps at SS (573 endpoints) and met at TT and FF, hold -6.5, -1.8 and -9.6 ps at SS, TT and FF, and 247 slew pins at SS. Its own checks ran too (scan shift and BIST pass; flat timing fails at -154.8 ps of setup and -11.2 ps of hold at SS; scaled IR as on run 18's grid, `runs/22_top_full_reroute.rst`), but the hand-off package and pictures are still run 18's, so the table below gives run 18's figures.
 - **Function.** Every bench run passes, including the intake's; the intersection at the full feed gives 3.9844 results a cycle against 3.98 and the workload 3.9914.
 
