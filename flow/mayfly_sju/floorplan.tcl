@@ -58,10 +58,21 @@ if {$spine_width < $spine_min} {
 set west_strip_x1 [snap_up $west_strip $site_width]
 set west_lane_x [snap_up [expr {$west_strip_x1 + $west_corridor}] $site_width]
 set spine_x0 [snap_up [expr {$west_lane_x + $lane_width + $spine_corridor}] $site_width]
-set spine_x1 [snap_up [expr {$spine_x0 + $spine_width}] $site_width]
-set east_lane_x [snap_up [expr {$spine_x1 + $spine_corridor}] $site_width]
-set east_strip_x0 [snap_up [expr {$east_lane_x + $lane_width + $east_corridor}] $site_width]
-set die_width [snap_up [expr {$east_strip_x0 + $east_strip}] $site_width]
+
+# The spine gives up sites while the die exceeds its area limit, and the utilization rises instead.
+while 1 {
+  set spine_x1 [snap_up [expr {$spine_x0 + $spine_width}] $site_width]
+  set east_lane_x [snap_up [expr {$spine_x1 + $spine_corridor}] $site_width]
+  set east_strip_x0 [snap_up [expr {$east_lane_x + $lane_width + $east_corridor}] $site_width]
+  set die_width [snap_up [expr {$east_strip_x0 + $east_strip}] $site_width]
+  if {$die_width * $die_height <= $die_area_limit || $spine_width <= $spine_min} {
+    break
+  }
+  set spine_width [expr {$spine_width - $site_width}]
+}
+if {$die_width * $die_height > $die_area_limit} {
+  error "floorplan: die of [format %.1f [expr {$die_width * $die_height}]] um2 over $die_area_limit um2 with the narrowest spine"
+}
 
 # The rows stop one row short of the north and south edges, where pdngen drops the vias of a rail that the die cuts.
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \

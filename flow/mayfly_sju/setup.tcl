@@ -27,6 +27,8 @@ set synth_corner SS
 # Floorplan, in um; the spine width follows from the synthesized area. The port strips are wider than their
 # units need, because the repeaters of the crossings over the lane columns stand in them.
 set core_utilization 0.52
+# the specification's die area, um2, which the spine's width gives way to
+set die_area_limit 112800.0
 set west_strip 8.0
 set east_strip 6.0
 set north_margin 16.0
