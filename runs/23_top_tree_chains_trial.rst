@@ -1,7 +1,7 @@
 Run 23: test-enable chains at the tree stage and slew margins at global route, a trial to global route
 ======================================================================================================
 
-Run 23 tries two fixes for the top's slew misses at the stage where they arise, on top of run 21b's port pins 0.15 um deep and buffer at the clock port, and judges them at global route. It runs the flow of branch commit ``23adc33`` (``runs/23_top_tree_chains_trial.patch``: its flow against this commit's) from the floorplan to global route on four threads, on the same synthesised netlist as runs 17 to 21 (``1_synth.v`` copied, the same RTL), beside run 22's detailed route. None of it is in this commit's flow, whose stages are run 17's with the ECO stage's three rounds.
+Run 23 tries two fixes for the top's slew misses at the stage where they arise, on top of run 21b's port pins 0.15 um deep and buffer at the clock port, and judges them at global route. It runs the flow of branch commit ``23adc33`` (``runs/23_top_tree_chains_trial.patch``: its flow against this commit's) from the floorplan to global route on four threads, on the same synthesised netlist as runs 17 to 21 (``1_synth.v`` copied, the same RTL), beside run 22's detailed route. Its changes, with run 21b's, joined the flow at commit ``e6f4a60``.
 
 Diagnosis
 ---------

@@ -1,7 +1,7 @@
 Run 25: the wire scale read by the setup repairs alone, a trial to global route
 ================================================================================
 
-Run 25 keeps run 24's scale of 1.3 on the placement estimates of signal wires, but only around the setup repairs: at detailed placement and after the tree (``scaled_signal_wires`` in ``flow/lib/top_session.tcl``, on and off around each ``repair_timing -setup``), so that the tree's hold repair and the route stage's slew repair read the platform's values (branch commit ``29b2a16`` on top of run 23's ``23adc33``; ``runs/25_top_setup_scale_trial.patch``). It starts from run 23's global placement and runs through detailed placement, the tree and global route on four threads. None of it is in this commit's flow.
+Run 25 keeps run 24's scale of 1.3 on the placement estimates of signal wires, but only around the setup repairs: at detailed placement and after the tree (``scaled_signal_wires`` in ``flow/lib/top_session.tcl``, on and off around each ``repair_timing -setup``), so that the tree's hold repair and the route stage's slew repair read the platform's values (branch commit ``29b2a16`` on top of run 23's ``23adc33``; ``runs/25_top_setup_scale_trial.patch``). It starts from run 23's global placement and runs through detailed placement, the tree and global route on four threads. Its change, with runs 21b and 23's, joined the flow at commit ``e6f4a60``.
 
 Results
 -------

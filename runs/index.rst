@@ -297,7 +297,7 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - early IR from 2.13% and 2.56% (run 18's grid) to 1.57% and 1.94% (M5 at 0.9 um, full stacks over the memories, M7 over the lanes at 1.5 um); on the workload's power the lanes stay at 2.08% and 2.10% (estimates)
      - ``20_grid_variants.rst``
    * - 21
-     - top, run 18's netlist with pins 0.15 um deep, run 20's grid c5 and a buffer at the clock port (not in this commit's flow)
+     - top, run 18's netlist with pins 0.15 um deep, run 20's grid c5 and a buffer at the clock port (the grid c5 is not in the flow)
      - global route (stopped in its repair)
      - -2.9 ps (placement); -75.1 ps after the tree (-128.4 ps on the same placement without the port buffer)
      - -16,338 ps after the tree (``func``)
@@ -307,7 +307,7 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - die 450.47 x 250.29 um, 51.9%
      - ``21_top_next_trial.rst``
    * - 21b
-     - top, run 21 on this commit's grid (pins 0.15 um deep, a buffer at the clock port; not in this commit's flow)
+     - top, run 21 on this commit's grid (pins 0.15 um deep, a buffer at the clock port; in the flow from commit ``e6f4a60``)
      - global route and its repair
      - -75.1 ps after the tree; -222.5 ps before the global route's repair and -241.9 ps after (21a, the same placement without the port buffer: -246.1 ps before repair)
      - -16,338 ps after the tree; -48,905 ps after global route
@@ -337,7 +337,7 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - die 450.47 x 250.29 um
      - ``22_top_full_reroute.rst``
    * - 23
-     - top, run 21b's pins and port buffer with test-enable chains at the tree stage and the route stage's slew repair at 20% and 10% margins (branch commit ``23adc33``, not in this commit's flow)
+     - top, run 21b's pins and port buffer with test-enable chains at the tree stage and the route stage's slew repair at 20% and 10% margins (branch commit ``23adc33``; in the flow from commit ``e6f4a60``)
      - global route and its repair
      - -75.1 ps after the tree; -220.8 ps before the global route's repair and -213.9 ps after
      - -16,310 ps after the tree; -46,723 ps after global route
@@ -347,7 +347,7 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - die 450.47 x 250.29 um; 45 slew pins on the global route's parasitics (run 21b: 139)
      - ``23_top_tree_chains_trial.rst``
    * - 24
-     - top, run 23 with the placement estimates of signal wires scaled by 1.3 (branch commit ``e69720f``, not in this commit's flow)
+     - top, run 23 with the placement estimates of signal wires scaled by 1.3 (branch commit ``e69720f``; not in the flow)
      - global route and its repair
      - -122.5 ps at global route before the stage's repair (run 23: -220.8 ps), -183.2 ps after
      - -33,292 ps before the stage's repair, -36,473 ps after
@@ -357,7 +357,7 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - die 450.47 x 250.29 um; 152 slew pins on the global route's parasitics
      - ``24_top_wire_scale_trial.rst``
    * - 25
-     - top, run 23 with the placement estimates of signal wires scaled by 1.3 around the setup repairs alone (branch commit ``29b2a16``, not in this commit's flow)
+     - top, run 23 with the placement estimates of signal wires scaled by 1.3 around the setup repairs alone (branch commit ``29b2a16``; in the flow from commit ``e6f4a60``)
      - global route and its repair
      - -88.4 ps after the tree (scaled estimates); -212.3 ps before the global route's repair and -121.1 ps after (run 23: -213.9 ps, run 17: -194.3 ps)
      - -34,135 ps after global route

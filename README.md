@@ -4,12 +4,12 @@ MAYFLY-SJU is the sparse stream join unit of a sparse tensor accelerator. It tak
 
 ![routed top of run 18](doc/images/mayfly_sju_routed.png)
 
-The routed top of run 18 after its ECO stage's two rounds: the four lanes in two columns (east column mirrored), the operand ingress in the west strip with A in its north half and B in its south half, the egress in the east strip, and the spine with the dispatcher's transfer queues, the merge along its east side, the six memories and the clock buffers. The routed lane (run 10) is in `doc/images/mayfly_lane_routed.png`, and the top after its clock tree in `doc/images/mayfly_sju_tree.png`.
+The routed top of run 18 after its ECO stage's two rounds: the four lanes in two columns (east column mirrored), the operand ingress in the west strip with A in its north half and B in its south half, the egress in the east strip, and the spine with the dispatcher's transfer queues, the merge along its east side, the six memories and the clock buffers. The routed lane (run 26) is in `doc/images/mayfly_lane_routed.png`, and run 27's top after its clock tree in `doc/images/mayfly_sju_tree.png`.
 
 **Status.** The lane is signed off; the top is not.
 
 - **Lane.** Run 26 (`runs/26_lane_hold_margin.rst`) is the lane rebuilt from synthesis with its ECO's hold repair at the lane's 8 ps margin. `signoff run signoff/mayfly_lane.toml --record` gives SIGNOFF PASS with 28 checks at commit `8def9f4` (`runs/signoff.csv`): setup +3.6 ps at SS and hold +7.5 ps at FF, so the 8 ps that the repair aimed for is missed by 0.5 ps at sign-off while hold is met. `--release` gives SIGNOFF PASS with 29 checks, the record check included.
-- **Top.** Run 18 (`runs/18_top_second_eco.rst`) is run 17's routed top on the full-rate RTL with a second ECO round: repair on wires that are all extracted, and the port pins cut back to 0.15 um, clear of the edge straps; its route reaches zero violations. `signoff run signoff/mayfly_sju.toml --record` on it gives SIGNOFF FAIL (run 18 built by the flow of commit `4247144`, the RTL of `579d8c2`): routing, LVS and DRC now pass (run 17: 136 shorts, one LVS short and 312 DRC markers at the edge pins), and so do clocks, placement, size, structure, design, grid, crossings, equivalence, parasitics, corners, macros, the bench, power, coverage, RTL and the gate-level bench; it misses setup at SS (-184.0 ps on 720 endpoints, against run 17's -451.3 ps) and at TT (-47.1 ps, 1 endpoint), output setup by 3.5 ps, hold by 11.9 ps at SS (3 endpoints behind `m_r_tready`) and 6.7 ps at FF (2 endpoints), 168 slew pins (up to 2.03 ns on the merge's clock-gate test enables), one load pin, and IR (VDD 2.31%, VSS 2.46% against 2.0%, estimates, on run 17's grid), while DRC, like routing and LVS, now passes. Routing, LVS and DRC failed only on their pending rows, since removed; 23 checks pass. `signoff run --release` on run 18's final database (commit `a9c2e14`'s pending list) gives SIGNOFF FAIL with 27 checks passed; it fails IR, slack and electrical, the items of the pending list. The release is not signed off; the listed misses, with their causes and next fixes, are in `signoff/pending`. Run 22b (`runs/22_top_full_reroute.rst`), run 19's third ECO round routed again in full with the clock nets' wires kept (the flow of commit `89920a3`), is the best sign-off record of the top so far: `--record` gives SIGNOFF OPEN with 26 checks passed, clocks among them, and IR, slack and electrical open (`--release` SIGNOFF FAIL with 27 passed, failing those three), with setup -134.3 ps at SS (573 endpoints) and met at TT and FF, hold -6.5, -1.8 and -9.6 ps at SS, TT and FF, and 247 slew pins at SS. Its own checks ran too (scan shift and BIST pass; flat timing fails at -154.8 ps of setup and -11.2 ps of hold at SS; scaled IR as on run 18's grid, `runs/22_top_full_reroute.rst`), but the hand-off package and pictures are still run 18's, so the table below gives run 18's figures.
+- **Top.** The RTL changed after the last routed tops (the operand feed's index and the synchronized `hresetn` assertion, under Freeze below), so the top has a new netlist. Run 27 (`runs/27_top_new_netlist.rst`) lays it out with this commit's flow on run 26's lanes and has reached the detailed route; its ECO round, the flow's final database, its sign-off and the own checks on it have not run. Sign-off's checks of the netlist pass on run 27's global-route netlist (equivalence with the RTL, the crossings with `hresetn`'s own entry, structure, size and the 24 gate-level bench runs). Run 27's die (450.74 x 250.29 um, 112,815.7 um2) is over the specification's 112,800 um2, so the next run starts from this commit's floorplan, which narrows the spine until the die fits (450.63 x 250.29 um, 112,788 um2). Runs 18 and 22b were built on the previous RTL by the flow of commit `c6c70e5` (three ECO rounds), and remain the best routed results of that RTL: run 18's `--record` gives SIGNOFF FAIL with 23 checks passed and `--release` 27, and run 22b's `--record` gives SIGNOFF OPEN with 26 passed (setup -134.3 ps at SS, hold -6.5, -1.8 and -9.6 ps at SS, TT and FF, 247 slew pins). The hand-off package and the pictures are run 18's. The top figures in the table below are those runs' until run 27 is signed off.
 - **Function.** Every bench run passes, including the intake's; the intersection at the full feed gives 3.9844 results a cycle against 3.98 and the workload 3.9914.
 
 RTL freeze was declared at `aed0971`; the changes after it, each with its reason, are listed under Freeze below. Figures name their runs; figures that rest on the typical-only SRAM views or on the SRAM power estimates are estimates.
@@ -22,10 +22,10 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 | hold at SS and FF, every mode | no violation | lane met (+7.5 ps at FF against the repair's 8 ps margin, an estimate on the typical-only memory views); top at sign-off on run 18's final database -11.9 ps at SS (3 endpoints behind `m_r_tready`), -7.8 ps at TT and -6.7 ps at FF (2 endpoints, `scan_in[36]` into a transfer-queue entry), in both modes; not signed off | 26, 18 |
 | clock slew at TT, port-register skew | 60 ps, 44.4 ps | lane 56.2 ps and 29.7 ps; top at sign-off on run 18's final database 58.4 ps, and port skew 38.1 ps at SS, 28.3 ps at TT, 30.7 ps at FF; met | 26, 18 |
 | lane cells | locked plan 28,500 (estimate 24,000) | 28,433 after synthesis | 10 |
-| top cells | locked plan 34,000 (estimate 15,000) | 50,568 after synthesis, 45,678 without buffers and ties (the size check's count), under the ceiling of 51,000 | 13 |
+| top cells | locked plan 34,000 (estimate 15,000) | 51,072 after synthesis of the current RTL (previous RTL: 50,568, and 45,678 without buffers and ties, the size check's count, under the ceiling of 51,000); the size check counts 46,063 on run 27's netlist, under 51,000 | 27 |
 | lane utilization | 47% at the start, within 1.5 points | 47.43% at the floorplan | 04 |
 | top utilization (spine and port strips) | 52% at the start, within 1.5 points | 51.9% by the floorplan's count, 53.2% by the project's check with taps and scan flops | 13 |
-| die outline | lane at most 18,340 um2, top at most 112,800 um2, about 1.7 to 1 | lane 177.77 x 103.14 um (18,335 um2); top 450.47 x 250.29 um (112,748 um2), 1.80 to 1 | 10, 13 |
+| die outline | lane at most 18,340 um2, top at most 112,800 um2, about 1.7 to 1 | lane 177.77 x 103.14 um (18,335 um2); top 450.47 x 250.29 um (112,748 um2), 1.80 to 1, on the previous RTL; this commit's floorplan gives 450.63 x 250.29 um (112,788 um2) at 52.0% on the current netlist | 26, 13 |
 | channel between lanes | at most 12 um | 11.87 um | 13 |
 | SLVT share | at most 28% | lane 7.17% (final), top 25.32% (run 18 final, 17,469 of 68,983 cells), whole unit 13.2% (`scripts/slvt_share.tcl`) | 10, 18 |
 | static IR drop at the workload's power | lane 0.4%, top 2.0% | lane VDD 0.281%, VSS 0.318%; top at sign-off on run 18's final database VDD 2.31% (at `u_lane2`) and VSS 2.46% (at `u_staging_ram3`), estimates on the SRAM power figures, on run 17's grid; not met | 26, 18 |
@@ -42,13 +42,12 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 
 ## Open items
 
-- The top is not signed off. On run 18's final database, `signoff run --record` gives SIGNOFF FAIL with 23 checks passed, and `--release` 27; its misses (IR, slack, electrical) stand in `signoff/pending`.
-- Setup: -184.0 ps at SS on 720 endpoints and -47.1 ps at TT on one. The second ECO round took the worst slack from -451.3 ps, mostly by sizing and threshold swaps on extracted wires, and its repair stopped at -83.7 ps in its own reading, with no buffer inserted. The worst paths are the lanes' outputs into the merge's staging write data, the transfer queues' paths into the lanes' operand inputs (28 and 29 levels) and the merge's result-gate enables. Run 22, round 3's repair routed again in full, reads -140.8 ps at sign-off with TT met, but fails clocks. Placement and the tree repair setup on estimates that read the spine's short nets at two thirds of the global route's capacitance (run 23); scaled around the setup repairs (run 25), the global route stage ends at -121.1 ps. Next: a full run with runs 21b, 23 and 25's changes, and fewer levels on the queues' read path and a registered clock-gate enable, RTL changes after freeze.
-- Slew: 168 pins at SS, up to 2.03 ns on the merge's result- and input-gate test enables, behind one BUFx16f whose net spans 140 um; the round's buffering failed on it (RSZ-0075). Round 3 buffers the 16 long test-enable nets in chains, which clears them at sign-off (run 22), but routing the whole top again on a repair made for the old wires leaves 194 other pins over. Next: the chains at the tree stage and slew margins in the route stage's repair of a full run (run 23), and the clock port's buffer of run 21 for the 19 pins on the port's net.
-- Hold: -11.9 ps at SS on three registers behind `m_r_tready`, whose clock leaf stood 86 ps later than the port's reference register in run 17's report, and -6.7 ps at FF from `scan_in[36]`. Round 2's extra hold margin for the registers that capture an input did not take effect, since it found only the registers whose names hold no brackets; in run 21 the clock port's buffer, at the tree stage, lets the tree's hold repair mend `u_egress/count[0]`; flat timing (`make flat-timing` on run 18) reads hold about 7 ps worse than sign-off, -19.4 ps at SS and -13.8 ps at FF, and setup -223.9 ps at SS on paths that cross into a lane.
-- IR: VDD 2.31% and VSS 2.46% against 2.0% (estimates), on run 17's grid. Run 20's grid variants on the routed top (`runs/20_grid_variants.rst`) bring the spine under the share with M5 straps at 0.9 um pitch and full stacks over the memories, but the lanes then set both rails at about 2.3% on the workload's power, and 2.08% and 2.10% with M7 over them at 1.5 um pitch. The lanes' feed needs a further step, and the change needs a full rerun.
-- A third ECO round (run 19, `runs/19_top_third_eco.rst`) repairs run 18's routed top again with a 20% slew margin and buffer chains on the 16 long test-enable nets (-184.0 to -66.0 ps in its own reading). Its incremental routes did not reach zero in three starts, about 12 hours in all, two of them stopped by DRT-1231 on pins the repair had not touched. The round's route now destroys every signal net's wire and routes the repaired top from a fresh global route (`flow/mayfly_sju/eco.tcl`). Run 22 (`runs/22_top_full_reroute.rst`), which routed the clock nets again too, reached zero violations in 6,240 s, and sign-off read setup -140.8 ps at SS (568 endpoints, against run 18's -184.0 ps on 720) with TT and FF met, the test-enable nets clear, but clock slew 97.4 ps at TT on one rerouted leaf net of 12 flops, hold -21.6 ps at FF on 121 endpoints and 194 slew pins: 25 checks pass and clocks fails, so run 18's figures stand. Run 22b routes the same repair with the clock nets' wires kept: clocks pass again (56.2 ps at TT), setup reads -134.3 ps at SS, hold -6.5, -1.8 and -9.6 ps, and the slew misses rise to 247 pins, since the routes of a repair made on the old wires come out longer: SIGNOFF OPEN with 26 checks passed. The port hold margin of rounds 2 and 3 is left at the SDC's 8 ps, since the session already reads the port paths worse than sign-off.
-- Runs 21 to 25 take the next full run's changes to global route without routing them (`runs/21_top_next_trial.rst` to `runs/25_top_setup_scale_trial.rst`; their flows are the patches beside the records, not this commit's flow). Port pins 0.15 um deep at the floorplan and a buffer at the clock port in the tree stage (run 21b) take 135 ps off every insertion delay at SS and mend `u_egress/count[0]` at the tree. Buffer chains on the test-enable nets at the tree stage and 20% and 10% slew and load margins in the route stage's repair (run 23) take the global route's slew pins from 139 to 45 at no setup cost. The global route reads the spine's short nets at about 1.45 times the placement estimate's capacitance, so placement and the tree repair setup on wires that are too light; the placement estimates scaled by 1.3 around the setup repairs alone (run 25) end the global route stage at -121.1 ps of setup and -8.3 ps of hold, against -213.9 and -16.4 ps (run 23) and run 17's -194.3 ps, with no more cells. Grid c5 of run 20 is not routable as it stands (46,020 of overflow; variant c6 with M5 at 1.35 um, 666) and reads the same drop under the workload's power as c6, since the lanes set both rails.
+- The top is not signed off. Run 27 needs its ECO round (repair on extracted wires, then every signal net routed again from a fresh global route with the clock nets' wires kept), the final stage, `signoff run --record` and `--release`, the own checks (flat timing, scan shift, BIST on gates, scaled IR), the hand-off package and the pictures. The misses of the last sign-off of each kind stand in `signoff/pending`.
+- Setup: run 27 reads -157.6 ps at SS at global route on the transfer queues' read path into the lanes' `in_a_valid` (30 levels) and into the operand feeds' split clock-gate enables (44 levels). Fewer levels on the queues' read path and a registered clock-gate enable are RTL changes after freeze that the top still needs.
+- Hold: run 27's tree-stage hold repair stops with one endpoint at -33.2 ps (`RSZ-0064`, a transfer-queue entry's scan input), and the global route reads -30.3 ps.
+- Slew: run 27's route stage finds 138 slew violations on placement estimates after the tree's test-enable chains and repairs them at 20% and 10% margins. Crossing spans that stay as placed need a larger repeater or a closer station.
+- IR: VDD 2.31% and VSS 2.46% against 2.0% on run 18 (estimates on the SRAM power figures), on the grid that run 27 keeps. A denser M5 (`runs/20_grid_variants.rst`) brings the spine under the share but does not route as it stands, and the lanes then set both rails at about 2.3%, so their feed needs a further step.
+- The ECO stage's rounds 1 and 2 and round 2's cut of the port pins stay in `flow/mayfly_sju/eco.tcl` for the routed tops of runs 17 to 22b, which the flow of commit `c6c70e5` builds; this commit's flow runs round 3 alone. The patches of runs 21 to 25 stay in `runs/`; runs 21b, 23 and 25's changes are in the flow.
 - The aspect stays at 1.80: at the frozen area and 52% utilization the spine takes the width that the corridors gave up.
 - One-window segments leave the lane's mask-ring memory without functional traffic, and they slow sparse intersections with one common element a window from about 1.0 to 0.62 results a cycle (design review I4). Four lane mutants are equivalent at the top for that reason.
 
@@ -86,14 +85,14 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the function checks of both levels (`signoff run ... --only lock,design,bench,coverage,mutants`), the lane flow through global placement with its floorplan, scan and SLVT checks, the top's synthesis, `signoff run --early` on both levels, the latency test, all 21 bench runs, the four-state check and the `hresetn` assertion check, and ends with a count of passed and failed steps. The lane flow, the top's synthesis and the bench runs go as three chains beside the function checks; from a clean clone of commit `4806b33` it passed all nine steps in 13 min 26 s, beside a sign-off run and the project's flat-timing and IR checks (commit `bf2cdda`: 12 min 14 s beside a detailed route on eight threads).
+The test command is `make ci`, which `.ci/run` calls. It runs the function checks of both levels (`signoff run ... --only lock,design,bench,coverage,mutants`), the lane flow through global placement with its floorplan, scan and SLVT checks, the top's synthesis, `signoff run --early` on both levels, the latency test, all 21 bench runs, the four-state check and the `hresetn` assertion check, and ends with a count of passed and failed steps. The lane flow, the top's synthesis and the bench runs go as three chains beside the function checks; from a clean clone of commit `8d13e9a` it passed all ten steps in 16 min 30 s, beside a detailed route of the top on eight threads.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs `signoff run --record` on the lane and then the top, and runs the project's own checks on the results. It takes hours and runs outside CI.
 
 | target | result |
 |---|---|
 | `make lane-final lane-abstract` | routed lane, GDS in `build/mayfly_lane/final/`, LEF and timing views for SS, TT and FF |
-| `make sju-final` | routed top after its ECO stage (three rounds of repair on extracted wires, each routed again), and its GDS with the lanes merged, in `build/mayfly_sju/final/` |
+| `make sju-final` | routed top after its ECO stage (repair on extracted wires, then every signal net routed again), and its GDS with the lanes merged, in `build/mayfly_sju/final/` |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, listed in `doc/handoff.rst` |
 | `make lane-image`, `make sju-image-units` | the layout pictures in `doc/images/`, cells coloured by unit |
 | `make scan-shift` | chain trace and shift simulation through every chain of both final netlists |
