@@ -366,3 +366,33 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - not run
      - die 450.47 x 250.29 um; 76 slew pins on the global route's parasitics
      - ``25_top_setup_scale_trial.rst``
+   * - 26
+     - lane, rebuilt with its ECO's hold repair at 8 ps and the placed cells locked
+     - sign-off
+     - +3.6 ps
+     - 0
+     - +7.5 ps at FF
+     - 0
+     - 0
+     - die 177.77 x 103.14 um; SIGNOFF PASS, 28 checks
+     - ``26_lane_hold_margin.rst``
+   * - 27
+     - top, the mended RTL on run 26's lanes with runs 21b, 23 and 25's flow (commit ``e6f4a60``)
+     - detailed route
+     - -111.3 ps after the tree; -122.7 ps before the global route's repair and -157.6 ps after
+     - -77,578 ps after global route
+     - -31.7 ps after the tree (one endpoint at the repair's end); -30.3 ps after global route
+     - 0
+     - see the record
+     - die 450.74 x 250.29 um (over the 112,800 um2 goal); 138 slew violations at the route stage's repair
+     - ``27_top_new_netlist.rst``
+   * - 28
+     - top, run 27's netlist on the floorplan held to the area goal (commit ``7b50377``)
+     - global route
+     - -189.9 ps after the tree; -225.6 ps after global route
+     - -199,133 ps after global route
+     - met after the tree (4,785 hold buffers); -8.2 ps after global route
+     - 0
+     - not run
+     - die 450.63 x 250.29 um (112,788 um2), 52.0%
+     - ``28_top_area_floorplan.rst``
