@@ -43,8 +43,8 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 ## Open items
 
 - The top is not signed off. Run 27 needs its ECO round (repair on extracted wires, then every signal net routed again from a fresh global route with the clock nets' wires kept), the final stage, `signoff run --record` and `--release`, the own checks (flat timing, scan shift, BIST on gates, scaled IR), the hand-off package and the pictures. The misses of the last sign-off of each kind stand in `signoff/pending`.
-- Setup: run 27 reads -157.6 ps at SS at global route on the transfer queues' read path into the lanes' `in_a_valid` (30 levels) and into the operand feeds' split clock-gate enables (44 levels). Fewer levels on the queues' read path and a registered clock-gate enable are RTL changes after freeze that the top still needs.
-- Hold: run 27's tree-stage hold repair stops with one endpoint at -33.2 ps (`RSZ-0064`, a transfer-queue entry's scan input), and the global route reads -30.3 ps.
+- Setup: run 27 reads -157.6 ps at SS at global route on the transfer queues' read path into the lanes' `in_a_valid` (30 levels) and into the operand feeds' split clock-gate enables (44 levels). On this commit's floorplan, two sites of spine narrower, the same netlist reads -225.6 ps at global route (run 28, `runs/28_top_area_floorplan.rst`), so the read path, not the placement, decides setup. Fewer levels on the queues' read path and a registered clock-gate enable are RTL changes after freeze that the top still needs.
+- Hold: run 27's tree-stage hold repair stops with one endpoint at -33.2 ps (`RSZ-0064`, a transfer-queue entry's scan input), and the global route reads -30.3 ps; run 28's tree meets hold and its global route reads -8.2 ps.
 - Slew: run 27's route stage finds 138 slew violations on placement estimates after the tree's test-enable chains and repairs them at 20% and 10% margins. Crossing spans that stay as placed need a larger repeater or a closer station.
 - IR: VDD 2.31% and VSS 2.46% against 2.0% on run 18 (estimates on the SRAM power figures), on the grid that run 27 keeps. A denser M5 (`runs/20_grid_variants.rst`) brings the spine under the share but does not route as it stands, and the lanes then set both rails at about 2.3%, so their feed needs a further step.
 - The ECO stage's rounds 1 and 2 and round 2's cut of the port pins stay in `flow/mayfly_sju/eco.tcl` for the routed tops of runs 17 to 22b, which the flow of commit `c6c70e5` builds; this commit's flow runs round 3 alone. The patches of runs 21 to 25 stay in `runs/`; runs 21b, 23 and 25's changes are in the flow.
