@@ -5,6 +5,8 @@ Release 1.0 hands MAYFLY-SJU, the sparse stream join unit, to the accelerator's 
 
 **Release 1.0 is not signed off.** The lane is. The top of this release's RTL, with the full-rate intake, is routed, streamed and judged by the sign-off command (run 18, run 17's routed top after a second ECO round), and misses setup, hold, slew and IR, as listed below; its routing, LVS and DRC checks now pass.
 
+The RTL has changed since this release (the operand feed's beat-end index and the synchronized assertion of ``hresetn``, listed under Freeze in the README), and no release of the changed RTL has been made. The figures below are this release's.
+
 Release
 -------
 
