@@ -57,3 +57,31 @@ Floorplan
 ---------
 
 The netlist's 514 more cells widened the spine by five sites at 52% utilization, so the die came to 450.74 x 250.29 um (112,815.7 um2), over the specification's 112,800 um2 (the locked goal ``die_area_um2``). The floorplan now narrows the spine until the die fits (commit ``7b50377``): 450.63 x 250.29 um (112,788 um2) at 52.0%. Run 27's own layout keeps the wider die, so its sign-off would fail that goal, and the next run starts from the new floorplan.
+
+Detailed route
+--------------
+
+``make build/mayfly_sju/7_2_detail_route.odb THREADS=8`` reached zero violations in its 21st iteration (34,976 after the first, 11,054, 9,874, 1,758, 795, then 13 and 0), in 7,804 s with a peak of 29.0 GB, beside CI for 17 minutes and run 28 for 100. The routed wire is 1,061,816 um. The flow's final stage was then run by hand on the detailed route, with no ECO round (``build/mayfly_sju/final``, no stamp), and reads on its own extraction:
+
+.. code-block:: text
+
+   timing final: setup WNS -230.7 ps, TNS -126742.2 ps, hold WNS -25.1 ps
+
+Run 17's detailed route read -231.3 ps on its extraction before its ECO. The ECO round, which repairs on these extracted wires and routes the top again, did not run in this pass, since it and sign-off take longer than the time left.
+
+Interim sign-off of the detailed route
+--------------------------------------
+
+``signoff run signoff/mayfly_sju.toml --only slack,clocks,electrical,routing -j 6`` on that hand-made final database, not recorded, judges the route without its ECO round. Both timing groups fail only on their pending rows (OPEN):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.23068 ns, u_dispatcher/u_queues_a/queue[1].u_queue/read_turn$_SDFF_PN0_/QN to u_lane3/in_a_valid; 1811 of 27434 endpoints miss
+   fail setup/func/TT: -0.003457 ns, m_r_tready to u_egress/g_data[5].u_slice/read_select[0]$_SDFFE_PN1P_/D; 2 of 27434 endpoints miss
+   fail output_setup/func/SS: -0.10832 ns, u_egress/g_data[4].u_slice/read_select[0]$_SDFFE_PN1P_/QN to m_r_tdata[165]; 225 of 415 endpoints miss
+   fail hold/func/SS: -0.012093 ns, ... bank[0].head[29]$_DFF_P_/QN to u_dispatcher/u_queues_a/queue[1].u_queue/count[2]$_SDFF_PN0_/SI; 6 endpoints miss
+   fail hold/func/FF: -0.025472 ns, the same path; 112 of 27428 endpoints miss
+   fail slew/func/SS: 283 pins over; worst u_merge/_6023_/A 0.5661 ns (at most 0.32)
+   fail capacitance/func/SS: 5 pins over; worst u_dispatcher/u_queues_b/queue[1].u_queue/_3674_/Y 27.83 fF (at most 23.04)
+
+These are the figures that the ECO round starts from. Run 22b's sign-off, after its three rounds on the previous RTL, read -134.3 ps, -8.0 ps of output setup, -9.6 ps of hold at FF and 247 slew pins. Run 27 is not the next run's starting point, since its die is over the area goal.

@@ -9,7 +9,7 @@ The routed top of run 18 after its ECO stage's two rounds: the four lanes in two
 **Status.** The lane is signed off; the top is not.
 
 - **Lane.** Run 26 (`runs/26_lane_hold_margin.rst`) is the lane rebuilt from synthesis with its ECO's hold repair at the lane's 8 ps margin. `signoff run signoff/mayfly_lane.toml --record` gives SIGNOFF PASS with 28 checks at commit `8def9f4` (`runs/signoff.csv`): setup +3.6 ps at SS and hold +7.5 ps at FF, so the 8 ps that the repair aimed for is missed by 0.5 ps at sign-off while hold is met. `--release` gives SIGNOFF PASS with 29 checks, the record check included.
-- **Top.** The RTL changed after the last routed tops (the operand feed's index and the synchronized `hresetn` assertion, under Freeze below), so the top has a new netlist. Run 27 (`runs/27_top_new_netlist.rst`) lays it out with this commit's flow on run 26's lanes and has reached the detailed route; its ECO round, the flow's final database, its sign-off and the own checks on it have not run. Sign-off's checks of the netlist pass on run 27's global-route netlist (equivalence with the RTL, the crossings with `hresetn`'s own entry, structure, size and the 24 gate-level bench runs). Run 27's die (450.74 x 250.29 um, 112,815.7 um2) is over the specification's 112,800 um2, so the next run starts from this commit's floorplan, which narrows the spine until the die fits (450.63 x 250.29 um, 112,788 um2). Runs 18 and 22b were built on the previous RTL by the flow of commit `c6c70e5` (three ECO rounds), and remain the best routed results of that RTL: run 18's `--record` gives SIGNOFF FAIL with 23 checks passed and `--release` 27, and run 22b's `--record` gives SIGNOFF OPEN with 26 passed (setup -134.3 ps at SS, hold -6.5, -1.8 and -9.6 ps at SS, TT and FF, 247 slew pins). The hand-off package and the pictures are run 18's. The top figures in the table below are those runs' until run 27 is signed off.
+- **Top.** The RTL changed after the last routed tops (the operand feed's index and the synchronized `hresetn` assertion, under Freeze below), so the top has a new netlist. Run 27 (`runs/27_top_new_netlist.rst`) lays it out with this commit's flow on run 26's lanes and has reached the detailed route (zero violations). Its ECO round, the flow's final database, its sign-off and the own checks on it have not run. An interim sign-off of its detailed route, with the final stage written by hand and no ECO round, reads setup -230.7 ps at SS (1,811 endpoints) and -3.5 ps at TT, output setup -108.3 ps, hold -12.1 ps at SS and -25.5 ps at FF, and 283 slew pins at SS, the figures that the ECO round starts from. Sign-off's checks of the netlist pass on run 27's global-route netlist (equivalence with the RTL, the crossings with `hresetn`'s own entry, structure, size and the 24 gate-level bench runs). Run 27's die (450.74 x 250.29 um, 112,815.7 um2) is over the specification's 112,800 um2, so the next run starts from this commit's floorplan, which narrows the spine until the die fits (450.63 x 250.29 um, 112,788 um2). Runs 18 and 22b were built on the previous RTL by the flow of commit `c6c70e5` (three ECO rounds), and remain the best routed results of that RTL: run 18's `--record` gives SIGNOFF FAIL with 23 checks passed and `--release` 27, and run 22b's `--record` gives SIGNOFF OPEN with 26 passed (setup -134.3 ps at SS, hold -6.5, -1.8 and -9.6 ps at SS, TT and FF, 247 slew pins). The hand-off package and the pictures are run 18's. The top figures in the table below are those runs' until run 27 is signed off.
 - **Function.** Every bench run passes, including the intake's; the intersection at the full feed gives 3.9844 results a cycle against 3.98 and the workload 3.9914.
 
 RTL freeze was declared at `aed0971`; the changes after it, each with its reason, are listed under Freeze below. Figures name their runs; figures that rest on the typical-only SRAM views or on the SRAM power estimates are estimates.
