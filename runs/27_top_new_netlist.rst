@@ -84,4 +84,4 @@ Interim sign-off of the detailed route
    fail slew/func/SS: 283 pins over; worst u_merge/_6023_/A 0.5661 ns (at most 0.32)
    fail capacitance/func/SS: 5 pins over; worst u_dispatcher/u_queues_b/queue[1].u_queue/_3674_/Y 27.83 fF (at most 23.04)
 
-These are the figures that the ECO round starts from. Run 22b's sign-off, after its three rounds on the previous RTL, read -134.3 ps, -8.0 ps of output setup, -9.6 ps of hold at FF and 247 slew pins. Run 27 is not the next run's starting point, since its die is over the area goal.
+Routing (6 of 6 items) and clocks (16 of 16, clock slew and port skew included) pass. The run gives SIGNOFF PARTIAL, with slack and electrical open. These are the figures that the ECO round starts from. Run 22b's sign-off, after its three rounds on the previous RTL, read -134.3 ps, -8.0 ps of output setup, -9.6 ps of hold at FF and 247 slew pins. Run 27 is not the next run's starting point, since its die is over the area goal.
