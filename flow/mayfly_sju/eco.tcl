@@ -409,6 +409,16 @@ set eco_slew_margin 20
 set eco_cap_margin 10
 
 source flow/mayfly_sju/test_enable.tcl
+# The tree stage's chain buffer nearest the driver can lie beyond the span, so this stage finds the same net
+# again; its buffers take names of their own, since under the tree stage's names dbInst_create returns NULL
+# (run 28's first ECO repair stopped there).
+rename add_buffer tree_add_buffer
+proc add_buffer {master_name name net loads x y} {
+  if {[[block] findInst eco_$name] ne "NULL"} {
+    error "eco: instance eco_$name exists already"
+  }
+  return [tree_add_buffer $master_name eco_$name $net $loads $x $y]
+}
 
 global_route -start_incremental
 if {$eco_round == 2} {
