@@ -114,8 +114,11 @@ $(SJU_BUILD)/final.hash: FORCE | $(SJU_BUILD)/7_3_eco.odb
 $(SJU_BUILD)/final/mayfly_sju.odb: $(SJU_BUILD)/final.hash
 	$(call sju_run,8_final,STEP=final $(OPENROAD) -no_init -no_splash -exit flow/mayfly_sju/route.tcl)
 
-$(SJU_BUILD)/final/mayfly_sju.gds: $(SJU_BUILD)/final/mayfly_sju.odb
-	$(call sju_run,8_gds,scripts/stream_gds.sh mayfly_sju $(SJU_BUILD)/final/mayfly_sju.def $@ "$(sju_lefs)" "$(sju_gds)")
+# The top's vias are renamed before streaming, so that none merges with a lane's via of the same name and another
+# drawing (scripts/prefix_def_vias.py).
+$(SJU_BUILD)/final/mayfly_sju.gds: $(SJU_BUILD)/final/mayfly_sju.odb scripts/prefix_def_vias.py
+	@python3 scripts/prefix_def_vias.py mayfly_sju_ $(SJU_BUILD)/final/mayfly_sju.def $(SJU_BUILD)/final/mayfly_sju.stream.def
+	$(call sju_run,8_gds,scripts/stream_gds.sh mayfly_sju $(SJU_BUILD)/final/mayfly_sju.stream.def $@ "$(sju_lefs)" "$(sju_gds)")
 
 # IR sources under the bump pads, generated from the grid and committed
 sju-power-sources: $(SJU_BUILD)/3_pdn.odb
