@@ -388,11 +388,11 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - ``27_top_new_netlist.rst``
    * - 28
      - top, run 27's netlist on the floorplan held to the area goal (commit ``7b50377``)
-     - global route
-     - -189.9 ps after the tree; -225.6 ps after global route
-     - -199,133 ps after global route
-     - met after the tree (4,785 hold buffers); -8.2 ps after global route
+     - detailed route, interim sign-off without its ECO round
+     - -225.6 ps after global route; -247.2 ps at the interim sign-off (met at TT and FF)
+     - -199,133 ps after global route; -246,114 ps after the route
+     - -8.2 ps after global route; at the interim sign-off -4.8 ps at SS, -6.1 ps at FF, -36.0 ps in shift at SS
      - 0
-     - not run
+     - 0 after 22 iterations (7,263 s); sign-off drc and lvs pass once the top's vias are renamed
      - die 450.63 x 250.29 um (112,788 um2), 52.0%
      - ``28_top_area_floorplan.rst``

@@ -4,12 +4,12 @@ MAYFLY-SJU is the sparse stream join unit of a sparse tensor accelerator. It tak
 
 ![routed top of run 18](doc/images/mayfly_sju_routed.png)
 
-The routed top of run 18 after its ECO stage's two rounds: the four lanes in two columns (east column mirrored), the operand ingress in the west strip with A in its north half and B in its south half, the egress in the east strip, and the spine with the dispatcher's transfer queues, the merge along its east side, the six memories and the clock buffers. The routed lane (run 26) is in `doc/images/mayfly_lane_routed.png`, and run 27's top after its clock tree in `doc/images/mayfly_sju_tree.png`.
+The routed top of run 18 after its ECO stage's two rounds: the four lanes in two columns (east column mirrored), the operand ingress in the west strip with A in its north half and B in its south half, the egress in the east strip, and the spine with the dispatcher's transfer queues, the merge along its east side, the six memories and the clock buffers. The routed lane (run 26) is in `doc/images/mayfly_lane_routed.png`, run 27's top after its clock tree in `doc/images/mayfly_sju_tree.png`, and run 28's detailed route, before its ECO round, in `doc/images/mayfly_sju_run28_detail_route.png` (`scripts/layout_picture.py`).
 
 **Status.** The lane is signed off; the top is not.
 
 - **Lane.** Run 26 (`runs/26_lane_hold_margin.rst`) is the lane rebuilt from synthesis with its ECO's hold repair at the lane's 8 ps margin. `signoff run signoff/mayfly_lane.toml --record` gives SIGNOFF PASS with 28 checks at commit `8def9f4` (`runs/signoff.csv`): setup +3.6 ps at SS and hold +7.5 ps at FF, so the 8 ps that the repair aimed for is missed by 0.5 ps at sign-off while hold is met. `--release` gives SIGNOFF PASS with 29 checks, the record check included.
-- **Top.** The RTL changed after the last routed tops (the operand feed's index and the synchronized `hresetn` assertion, under Freeze below), so the top has a new netlist. Run 27 (`runs/27_top_new_netlist.rst`) lays it out with this commit's flow on run 26's lanes and has reached the detailed route (zero violations). Its ECO round, the flow's final database, its sign-off and the own checks on it have not run. An interim sign-off of its detailed route, with the final stage written by hand and no ECO round, reads setup -230.7 ps at SS (1,811 endpoints) and -3.5 ps at TT, output setup -108.3 ps, hold -12.1 ps at SS and -25.5 ps at FF, and 283 slew pins at SS, the figures that the ECO round starts from. Sign-off's checks of the netlist pass on run 27's global-route netlist (equivalence with the RTL, the crossings with `hresetn`'s own entry, structure, size and the 24 gate-level bench runs). Run 27's die (450.74 x 250.29 um, 112,815.7 um2) is over the specification's 112,800 um2, so the next run starts from this commit's floorplan, which narrows the spine until the die fits (450.63 x 250.29 um, 112,788 um2). Runs 18 and 22b were built on the previous RTL by the flow of commit `c6c70e5` (three ECO rounds), and remain the best routed results of that RTL: run 18's `--record` gives SIGNOFF FAIL with 23 checks passed and `--release` 27, and run 22b's `--record` gives SIGNOFF OPEN with 26 passed (setup -134.3 ps at SS, hold -6.5, -1.8 and -9.6 ps at SS, TT and FF, 247 slew pins). The hand-off package and the pictures are run 18's. The top figures in the table below are those runs' until run 27 is signed off.
+- **Top.** The RTL changed after the last routed tops (the operand feed's index and the synchronized `hresetn` assertion, under Freeze below), so the top has a new netlist. Run 28 (`runs/28_top_area_floorplan.rst`) lays it out with this commit's flow on run 26's lanes, on the floorplan held to the specification's area (450.63 x 250.29 um, 112,788 um2), and has reached the detailed route (zero violations in 7,263 s). Its ECO round's repair step runs (1,171 cells changed, setup -177.9 ps as the repairer estimates it before the reroute); the round's route, the flow's final database, `signoff run --record` and `--release` have not run. An interim sign-off of the detailed route, with the final stage run by hand and no ECO round (not recorded), gives SIGNOFF FAIL with 23 checks passed: setup -247.2 ps at SS (3,167 endpoints), met at TT and FF; output setup -62.1 ps; hold -4.8 ps at SS, -6.1 ps at FF, and -36.0 ps in the shift mode at SS (`core_rst_n` into its synchronizer); 366 slew pins at SS; one port register 86.5 ps late against 44.4 ps (clocks); IR VDD 2.26% and VSS 2.44% (estimates). Its first GDS failed drc and lvs, since a via of the top and a via of the lane of one name merged into one cell; the GDS stage now renames the top's vias, and on the GDS streamed again drc and lvs pass. Routing, equivalence, crossings, the benches and the 24 gate-level runs pass on it, and `make scan-shift` and `make bist-gates` pass on its netlists. Runs 18 and 22b were built on the previous RTL by the flow of commit `c6c70e5` (three ECO rounds), and remain the best routed results of that RTL: run 18's `--record` gives SIGNOFF FAIL with 23 checks passed and `--release` 27, and run 22b's `--record` gives SIGNOFF OPEN with 26 passed (setup -134.3 ps at SS, hold -6.5, -1.8 and -9.6 ps at SS, TT and FF, 247 slew pins). The hand-off package and the routed picture are run 18's. The top figures in the table below are those runs' until a top of this RTL is signed off.
 - **Function.** Every bench run passes, including the intake's; the intersection at the full feed gives 3.9844 results a cycle against 3.98 and the workload 3.9914.
 
 RTL freeze was declared at `aed0971`; the changes after it, each with its reason, are listed under Freeze below. Figures name their runs; figures that rest on the typical-only SRAM views or on the SRAM power estimates are estimates.
@@ -42,11 +42,12 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 
 ## Open items
 
-- The top is not signed off. Run 27 needs its ECO round (repair on extracted wires, then every signal net routed again from a fresh global route with the clock nets' wires kept), the final stage, `signoff run --record` and `--release`, the own checks (flat timing, scan shift, BIST on gates, scaled IR), the hand-off package and the pictures. The misses of the last sign-off of each kind stand in `signoff/pending`.
-- Setup: run 27 reads -157.6 ps at SS at global route on the transfer queues' read path into the lanes' `in_a_valid` (30 levels) and into the operand feeds' split clock-gate enables (44 levels). On this commit's floorplan, two sites of spine narrower, the same netlist reads -225.6 ps at global route (run 28, `runs/28_top_area_floorplan.rst`), so the read path, not the placement, decides setup. Fewer levels on the queues' read path and a registered clock-gate enable are RTL changes after freeze that the top still needs.
-- Hold: run 27's tree-stage hold repair stops with one endpoint at -33.2 ps (`RSZ-0064`, a transfer-queue entry's scan input), and the global route reads -30.3 ps; run 28's tree meets hold and its global route reads -8.2 ps.
-- Slew: run 27's route stage finds 138 slew violations on placement estimates after the tree's test-enable chains and repairs them at 20% and 10% margins. Crossing spans that stay as placed need a larger repeater or a closer station.
-- IR: VDD 2.31% and VSS 2.46% against 2.0% on run 18 (estimates on the SRAM power figures), on the grid that run 27 keeps. A denser M5 (`runs/20_grid_variants.rst`) brings the spine under the share but does not route as it stands, and the lanes then set both rails at about 2.3%, so their feed needs a further step.
+- The top is not signed off. Run 28 needs its ECO round's route (every signal net routed again from a fresh global route with the clock nets' wires kept, about two hours), the final stage, `signoff run --record` and `--release`, the own checks on that database (flat timing, scan shift, BIST on gates, scaled IR), the hand-off package and the routed picture. The misses of the last sign-off of each kind stand in `signoff/pending`.
+- Setup: run 28's detailed route reads -247.2 ps at SS at its interim sign-off, from the jobs' read pointer into the operand feeds' split clock-gate enables, and the transfer queues' read path into the lanes' `in_a_valid` is next (run 27 at global route: 30 and 44 levels). Runs 27 and 28, two sites of spine apart, read -157.6 and -225.6 ps at global route, so the read path, not the placement, decides setup. Fewer levels on the queues' read path and a registered clock-gate enable are RTL changes after freeze that the top still needs.
+- Hold: run 28's tree meets hold and its detailed route reads -4.8 ps at SS and -6.1 ps at FF in the functional mode, and -36.0 ps at SS in the shift mode (`core_rst_n` into its synchronizer), before the ECO round's hold repair.
+- Slew: run 28's detailed route reads 366 slew pins at SS before the ECO round, whose repair finds 504 on the extracted wires. Crossing spans that stay as placed need a larger repeater or a closer station.
+- Clocks: on run 28's detailed route one port register, `u_descriptor_ram/valid[60]`, is clocked 86.5 ps after the mean of the 1,651 port registers at SS (limit 44.4 ps). The ECO round keeps the clock wires, so this needs a change at the tree stage.
+- IR: VDD 2.31% and VSS 2.46% against 2.0% on run 18, and VDD 2.26% and VSS 2.44% on run 28's detailed route (estimates on the SRAM power figures), on the grid that both keep. A denser M5 (`runs/20_grid_variants.rst`) brings the spine under the share but does not route as it stands, and the lanes then set both rails at about 2.3%, so their feed needs a further step.
 - The ECO stage's rounds 1 and 2 and round 2's cut of the port pins stay in `flow/mayfly_sju/eco.tcl` for the routed tops of runs 17 to 22b, which the flow of commit `c6c70e5` builds; this commit's flow runs round 3 alone. The patches of runs 21 to 25 stay in `runs/`; runs 21b, 23 and 25's changes are in the flow.
 - The aspect stays at 1.80: at the frozen area and 52% utilization the spine takes the width that the corridors gave up.
 - One-window segments leave the lane's mask-ring memory without functional traffic, and they slow sparse intersections with one common element a window from about 1.0 to 0.62 results a cycle (design review I4). Four lane mutants are equivalent at the top for that reason.
