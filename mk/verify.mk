@@ -57,13 +57,19 @@ hresetn-assert:
 	@grep -q '^HRESETN PASS' $(VERIFY_BUILD)/hresetn_assert/simulation.log && \
 	  ! grep -q '^HRESETN FAIL' $(VERIFY_BUILD)/hresetn_assert/simulation.log
 
-# the register file that takes hresetn straight into its launch must fail
-hresetn-assert-selftest:
-	$(call hresetn_run,hresetn_assert_case,rtl/mayfly_sync.sv tests/cases/hresetn_regfile_unsynchronized.sv)
-	@if grep -q '^HRESETN PASS' $(VERIFY_BUILD)/hresetn_assert_case/simulation.log; then \
-	  echo "hresetn self-test: the check passed on a bad input"; exit 1; \
-	elif grep -q '^HRESETN FAIL .*which software did not issue' $(VERIFY_BUILD)/hresetn_assert_case/simulation.log; then \
-	  echo "hresetn self-test: the check failed as it must: $$(grep -m 1 '^HRESETN FAIL' $(VERIFY_BUILD)/hresetn_assert_case/simulation.log)"; \
+# each bad register file must fail with an access that software did not issue: the one that takes hresetn
+# straight into its launch, and the one that launches a write with data sampled two edges before the
+# synchronized hresetn can show a fall, and the one that launches a write one edge early
+hresetn_cases := hresetn_regfile_unsynchronized hresetn_regfile_late_payload hresetn_regfile_write_one_edge_early
+
+hresetn-assert-selftest: $(addprefix hresetn-assert-case-,$(hresetn_cases))
+
+hresetn-assert-case-%:
+	$(call hresetn_run,hresetn_assert_case_$*,rtl/mayfly_sync.sv tests/cases/$*.sv)
+	@if grep -q '^HRESETN PASS' $(VERIFY_BUILD)/hresetn_assert_case_$*/simulation.log; then \
+	  echo "hresetn self-test $*: the check passed on a bad input"; exit 1; \
+	elif grep -q '^HRESETN FAIL .*which software did not issue' $(VERIFY_BUILD)/hresetn_assert_case_$*/simulation.log; then \
+	  echo "hresetn self-test $*: the check failed as it must: $$(grep -m 1 '^HRESETN FAIL' $(VERIFY_BUILD)/hresetn_assert_case_$*/simulation.log)"; \
 	else \
-	  echo "hresetn self-test: the check failed without an unissued access"; exit 1; \
+	  echo "hresetn self-test $*: the check failed without an unissued access"; exit 1; \
 	fi

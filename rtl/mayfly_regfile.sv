@@ -47,6 +47,8 @@ module mayfly_regfile (
   logic        answered;
   logic [7:0]  address_phase_address;
   logic        address_phase_write;
+  logic [1:0]  phase_count;
+  logic [31:0] data_phase_write_data;
   logic [31:0] local_read_data;
 
   // An asynchronous assertion of hresetn reaches this domain's flops only through two stages, on one edge.
@@ -105,10 +107,16 @@ module mayfly_regfile (
     endcase
   end
 
-  // A new request waits for the previous acknowledge to fall, so the core
-  // never sees a request that it could mistake for the one before. It also waits for the synchronized
-  // reset, so a reset asserted again within two cycles of its release cannot split a launch.
-  assign launch = hresetn_sync && launch_pending && ready_sync && !acknowledge_sync;
+  // A new request waits for the previous acknowledge to fall, so the core never sees a request that it could
+  // mistake for the one before. The decision and the payload come from flops only, so the request flop and the
+  // payload flops load on one edge. A write launches only when the synchronizer shows hresetn high at the edge
+  // after the one that sampled its data (the fourth edge after its address phase): an assertion at or before any
+  // edge that sampled the write's address, write flag or data has then reached the synchronizer's output, so a
+  // manager entering reset can never supply any part of a write. A read has no effect and launches from the
+  // first edge after its address phase on; the flop that holds its write flag is the one that chooses the wait, so a write flag that an
+  // assertion corrupts makes either a read or a write that waits.
+  assign launch = hresetn_sync && launch_pending && ready_sync && !acknowledge_sync &&
+                  (!address_phase_write || phase_count == 2'd0);
   assign answered = request && ready_sync && acknowledge_sync;
 
   // transfer sequence
@@ -149,11 +157,18 @@ module mayfly_regfile (
     end
   end
 
-  // address phase
+  // address phase, then the first edge of the data phase, which samples the write data; the count gives the
+  // edges since the address phase, up to three
   always_ff @(posedge hclk) begin
     if (hreadyout && transfer) begin
       address_phase_address <= {descriptor_space, haddr[8:2]};
       address_phase_write <= hwrite;
+      phase_count <= 2'd3;
+    end else if (phase_count != 2'd0) begin
+      phase_count <= phase_count - 2'd1;
+    end
+    if (launch_pending && phase_count == 2'd3) begin
+      data_phase_write_data <= hwdata;
     end
   end
 
@@ -163,7 +178,7 @@ module mayfly_regfile (
     if (launch) begin
       request_address <= address_phase_address;
       request_write <= address_phase_write;
-      request_write_data <= hwdata;
+      request_write_data <= data_phase_write_data;
     end
   end
 

@@ -1222,6 +1222,20 @@ module mayfly_sju_tb;
     end
     $display("registers: wait states %0d alone, then %0d and %0d overlapped", list[0].waits, list[1].waits, list[2].waits);
 
+    // a core write waits three more, until the synchronized hresetn shows that no reset was asserted by the edge
+    // after the one that sampled its data
+    hclk_cycles(12);
+    list.delete();
+    list.push_back(transfer(IRQ_ENABLE_ADDRESS, 1, 32'h1));
+    list.push_back(transfer(IRQ_ENABLE_ADDRESS, 1, 32'h0));
+    list.push_back(transfer(IRQ_ENABLE_ADDRESS, 0, 0));
+    ahb_run(list, 1);
+    if (list[0].waits != 8) fail($sformatf("core write alone took %0d wait states, not 8", list[0].waits));
+    if (list[1].waits > 9) fail($sformatf("core write after another took %0d wait states, over 9", list[1].waits));
+    if (list[2].waits > 9) fail($sformatf("core read after a write took %0d wait states, over 9", list[2].waits));
+    if (list[2].rdata != 0) fail($sformatf("IRQ_ENABLE read %h after writes of 1 and 0", list[2].rdata));
+    $display("registers: write wait states %0d alone, then %0d, then a read %0d", list[0].waits, list[1].waits, list[2].waits);
+
     // address phases that start no transfer
     ahb_idle_write(0, 2'b10, IRQ_ENABLE_ADDRESS, 32'h3);
     ahb_idle_write(1, 2'b00, IRQ_ENABLE_ADDRESS, 32'h3);

@@ -9,13 +9,12 @@ module hresetn_assert_tb;
   localparam real DRIVE_NS = 0.2;
   localparam real WINDOW_NS = 0.02;
 
-  localparam logic [11:0] DESCRIPTOR_10 = 12'h428;
+  localparam logic [11:0] IRQ_ENABLE = 12'h018;
   localparam logic [11:0] DESCRIPTOR_5 = 12'h414;
   localparam logic [11:0] DESCRIPTOR_7 = 12'h41c;
   localparam logic [31:0] DATA_10 = 32'h0a0a_1010;
   localparam logic [31:0] DATA_5 = 32'h5555_0505;
   localparam logic [31:0] DATA_7 = 32'h7777_0707;
-  localparam logic [31:0] DATA_AFTER = 32'hdead_beef;
 
   logic hclk = 0;
   logic core_clk = 0;
@@ -141,46 +140,83 @@ module hresetn_assert_tb;
     if (request !== 1'b0 || acknowledge !== 1'b0) fail($sformatf("request %b and acknowledge %b still up", request, acknowledge));
   endtask
 
-  // The fall of hresetn is swept over the abandoned write. A fall at an edge leaves that edge's flops free to
-  // read it either way, which the window models as unknown.
-  task automatic run_case(string name, int edge_offset, real fall_ns, bit window, bit after_release = 0);
+  // A manager enters reset with hresetn: from the fall it drives HSEL low, HTRANS IDLE and the reset values of
+  // HADDR, HWRITE and HWDATA, until hresetn rises. A fall inside an edge's capture window leaves that edge's flops
+  // free to read hresetn and the bus either way: the window either makes them unknown at that edge, or shows the
+  // bus flops the reset values and the synchronizer hresetn still high.
+  task automatic manager_reset();
+    force hsel = 1'b0;
+    force htrans = 2'b00;
+    force haddr = 12'h000;
+    force hwrite = 1'b0;
+    force hwdata = 32'h0;
+  endtask
+
+  task automatic manager_unknown();
+    force hsel = 1'bx;
+    force htrans = 2'bxx;
+    force haddr = 12'hxxx;
+    force hwrite = 1'bx;
+    force hwdata = 32'hxxxx_xxxx;
+  endtask
+
+  task automatic manager_release();
+    release hsel;
+    release htrans;
+    release haddr;
+    release hwrite;
+    release hwdata;
+  endtask
+
+  // The fall of hresetn is swept over an abandoned write to target, whose previous completed write was of old_data.
+  task automatic run_case(string name, logic [11:0] target, logic [31:0] old_data, logic [31:0] new_data,
+                          int edge_offset, real fall_ns, int window, bit after_release = 0);
     bit completed;
     executed.delete();
-    write(DESCRIPTOR_10, DATA_10, completed);
-    if (!completed) fail($sformatf("%s: the write to DESCRIPTOR[10] did not complete", name));
+    write(target, old_data, completed);
+    if (!completed) fail($sformatf("%s: the write of %h to %h did not complete", name, old_data, target));
     settle();
     executed.delete();
     if (after_release) begin
       @(posedge hclk);
       #(DRIVE_NS);
       hresetn = 0;
+      manager_reset();
       repeat (AHB_RESET_CYCLES) @(posedge hclk);
       #(DRIVE_NS);
       hresetn = 1;
+      manager_release();
     end
     fork
-      write(DESCRIPTOR_5, DATA_5, completed, after_release);
+      write(target, new_data, completed, after_release);
       begin
-        // edge 0 takes the address phase and edge 1 launches the request
+        // edge 0 takes the address phase, edge 1 the first edge of its data phase
         do @(negedge hclk); while (!(hsel && htrans[1]));
         repeat (edge_offset) @(negedge hclk);
-        if (window) begin
+        if (window == 1) begin
           #(HCLK_PERIOD_NS / 2.0 - WINDOW_NS);
           hresetn = 1'bx;
+          manager_unknown();
+          #(2 * WINDOW_NS);
+        end else if (window == 2) begin
+          // the fall inside the window, read as low by the bus flops and as high by the synchronizer
+          #(HCLK_PERIOD_NS / 2.0 - WINDOW_NS);
+          manager_reset();
           #(2 * WINDOW_NS);
         end else begin
           #(1.5 * HCLK_PERIOD_NS + fall_ns);
         end
         hresetn = 0;
-        @(posedge hclk);
-        #(DRIVE_NS);
-        hwdata = DATA_AFTER;
+        manager_reset();
       end
     join
     release_reset();
+    manager_release();
     settle();
+    // A read changes no register or descriptor (the core's registers and table have no read side effect), so a
+    // read made of a corrupted address phase is allowed; any write must be the abandoned one.
     foreach (executed[k])
-      if (executed[k] != access(DESCRIPTOR_5, DATA_5))
+      if (executed[k].substr(0, 4) == "write" && executed[k] != access(target, new_data))
         fail($sformatf("%s: the core executed \"%s\", which software did not issue after its last completed access", name, executed[k]));
     if (executed.size() > 1) fail($sformatf("%s: the core executed %0d accesses for one write", name, executed.size()));
     if (hreadyout !== 1'b1 || hresp !== 1'b0 || irq !== 1'b0) fail($sformatf("%s: hreadyout %b, hresp %b, irq %b after reset", name, hreadyout, hresp, irq));
@@ -196,22 +232,32 @@ module hresetn_assert_tb;
       fail($sformatf("%s: the write to DESCRIPTOR[7] after reset executed %0d accesses", name, executed.size()));
   endtask
 
+  task automatic sweep(string what, logic [11:0] target, logic [31:0] old_data, logic [31:0] new_data);
+    for (int edge_number = 0; edge_number <= 5; edge_number++)
+      run_case($sformatf("%s: fall in the window of edge %0d", what, edge_number), target, old_data, new_data, edge_number, 0.0, 1);
+    for (int edge_number = 0; edge_number <= 5; edge_number++)
+      run_case($sformatf("%s: fall in the window of edge %0d, read high by the synchronizer", what, edge_number), target, old_data, new_data, edge_number, 0.0, 2);
+    // an access in the first cycle after a release, and hresetn asserted again in the window of each edge of it
+    for (int edge_number = 0; edge_number <= 5; edge_number++)
+      run_case($sformatf("%s: fall in the window of edge %0d of the first access after a release", what, edge_number),
+               target, old_data, new_data, edge_number, 0.0, 1, 1);
+    // from 1.25 ns before the address-phase edge (edge 0) to edge 5, in steps of 0.25 ns
+    for (int step = 0; step < 56; step++)
+      run_case($sformatf("%s: fall %0.2f ns from edge 1", what, 0.25 * step - 3.75), target, old_data, new_data, 0, 0.25 * step - 3.75, 0);
+  endtask
+
   initial begin
     release_reset();
     settle();
-    for (int edge_number = 0; edge_number <= 2; edge_number++)
-      run_case($sformatf("fall in the window of edge %0d", edge_number), edge_number, 0.0, 1);
-    // an access in the first cycle after a release, and hresetn asserted again at the edge after its address phase
-    run_case("fall at edge 1 of the first access after a release", 1, 0.0, 1, 1);
-    for (int step = 0; step < 20; step++)
-      run_case($sformatf("fall %0.2f ns from edge 1", 0.25 * step - 2.5), 0, 0.25 * step - 2.5, 0);
+    sweep("DESCRIPTOR[5]", DESCRIPTOR_5, DATA_10, DATA_5);
+    sweep("IRQ_ENABLE", IRQ_ENABLE, 32'h1, 32'h2);
     if (failures == 0) $display("HRESETN PASS");
     else $display("HRESETN FAIL %0d failures", failures);
     $finish;
   end
 
   initial begin
-    #(20000);
+    #(200000);
     $display("HRESETN FAIL time-out");
     $finish;
   end

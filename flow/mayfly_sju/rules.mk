@@ -96,17 +96,27 @@ $(SJU_BUILD)/7_2_detail_route.odb: $(SJU_BUILD)/drt.hash
 # slew, load, setup and hold repair on the routed top, timed on its extracted wires, and the repaired top routed
 # again from a fresh global route with the clock nets' wires kept (eco.tcl, round 3). The tree stage's port pins
 # and test-enable chains leave rounds 1 and 2 nothing to do; they are kept for the tops of runs 17 to 22b.
+# SJU_ECO=none leaves the round out: the final stage then takes the detailed route as it stands, for a sign-off
+# of the route alone, which a run record names as such. The setting is part of the stage's stamp.
 eco_round := ECO_INPUT=7_2_detail_route ECO_STAGE=7_3_eco ECO_ROUND=3
 eco_tcl := $(OPENROAD) -no_init -no_splash -exit flow/mayfly_sju/eco.tcl
+SJU_ECO ?= round3
 
 $(SJU_BUILD)/eco.hash: FORCE | $(SJU_BUILD)/7_2_detail_route.odb
-	$(call stamp,$(SJU_BUILD)/7_2_detail_route.odb flow/mayfly_sju/eco.tcl flow/mayfly_sju/test_enable.tcl scripts/eco_route.sh $(sju_flow_routed),$(SJU_THREADS))
+	$(call stamp,$(SJU_BUILD)/7_2_detail_route.odb flow/mayfly_sju/eco.tcl flow/mayfly_sju/test_enable.tcl scripts/eco_route.sh $(sju_flow_routed),$(SJU_THREADS) $(SJU_ECO))
 
 $(SJU_BUILD)/7_3_eco.odb: $(SJU_BUILD)/eco.hash
+ifeq ($(SJU_ECO),none)
+	@echo "7_3_eco: left out (SJU_ECO=none); the detailed route stands" | tee $(SJU_LOGS)/7_3_eco_none.log
+	@cp $(SJU_BUILD)/7_2_detail_route.odb $@
+else ifeq ($(SJU_ECO),round3)
 	$(call sju_run,7_3_eco_extract,$(eco_round) STEP=extract $(eco_tcl))
 	$(call sju_run,7_3_eco_repair,$(eco_round) STEP=repair $(eco_tcl))
 	@echo 7_3_eco_route
 	@$(sju_env) $(eco_round) scripts/eco_route.sh $(SJU_BUILD) $(SJU_LOGS) $(eco_tcl)
+else
+	@echo "SJU_ECO must be round3 or none, not $(SJU_ECO)"; exit 1
+endif
 
 $(SJU_BUILD)/final.hash: FORCE | $(SJU_BUILD)/7_3_eco.odb
 	$(call stamp,$(SJU_BUILD)/7_3_eco.odb flow/mayfly_sju/route.tcl flow/lib/final.tcl scripts/stream_gds.sh $(sju_flow_routed) $(LANE_VIEWS)/final/mayfly_lane.gds,$(SJU_THREADS))

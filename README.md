@@ -62,7 +62,8 @@ RTL freeze was declared at commit `aed0971`. Changes after it, each with its rea
 | descriptor valid bits in core-domain flops | design review S6 (an unwritten descriptor could read valid after power-up or BIST) | bench `test=descriptor_valid`, `test=bist_stuck` |
 | sixteen top scan chains | the intake's 6,152 flops, at most 1,000 flops a chain | `make scan-shift` (passes on run 18's final netlists) |
 | the operand feed reads a beat's end at an unsigned index (`limit[half ? BEAT_ELEMENTS : HALF_BEAT_ELEMENTS]`) | a signed index read `limit[-8]`, outside the vector, for a cursor in the upper half of a beat, which reads unknown in a four-state simulation (IEEE 1800-2017, 11.5.1); in the check's elaborated dispatcher the job's full beat stalled and gave no result | `make four-state` carries one job through both operand ports and the result port, and fails on the old feed (`make four-state-selftest`) |
-| `hresetn`'s assertion passes a two-stage synchronizer, its release reaches the `hclk` flops directly, and a request launches only on the synchronized reset; the minimum low time is 10 `hclk` cycles | an asynchronous assertion at the launch edge could start a request whose address and data came from two accesses | `make hresetn-assert`, which fails on the old register file (`make hresetn-assert-selftest`) |
+| `hresetn`'s assertion passes a two-stage synchronizer, its release reaches the `hclk` flops directly, and a request launches from flops only, on the synchronized reset; the minimum low time is 10 `hclk` cycles | an asynchronous assertion at the launch edge could start a request whose address and data came from two accesses | `make hresetn-assert`, which fails on the register file that takes `hresetn` straight into its launch (`make hresetn-assert-selftest`) |
+| a write holds its data from the first edge of its data phase and launches only when the synchronized `hresetn` shows the port high at the edge after that one (eight wait states for a single write, five for a read, as before) | a write abandoned by `hresetn` could take effect with the data or address that a manager in reset drives, since the launch at the edge after the fall still loaded `hwdata` | `make hresetn-assert`, whose manager now enters reset at the fall; it fails on the register file that launched at the edge after the address phase and on one that launches a write one edge early (`make hresetn-assert-selftest`) |
 
 ## Layout of the repository
 
@@ -101,7 +102,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the function check
 | `make flat-timing` | flat timing of the top with its four lanes, `func` and `shift` at SS and FF, from sign-off's netlists and parasitics |
 | `make ir-scaled` | static IR of VDD and VSS at 1.25 times the workload's power, both levels |
 | `make four-state` | four-state Icarus run of the unit and a lane after reset, with one job through both operand ports and the result port |
-| `make hresetn-assert` | the register file with an asynchronous `hresetn` assertion swept over an abandoned write, each edge's capture window modelled as unknown |
+| `make hresetn-assert` | the register file with an asynchronous `hresetn` assertion swept over an abandoned write to a descriptor and to `IRQ_ENABLE`, with the manager entering reset at the fall; each edge's capture window is modelled as unknown, and as read high by the synchronizer and low by the bus flops |
 | `make lane-check`, `make sju-check` | floorplan, scan, utilization, channel and SLVT checks |
 | `make own-checks-selftest`, `make netlist-sim-selftest`, `make four-state-selftest`, `make hresetn-assert-selftest` | each own check run on its bad inputs in `tests/cases/`, passing only when the check fails |
 | `scripts/run_bench.sh` | bench runs outside sign-off; `--latency` for the latency test |
