@@ -18,23 +18,23 @@ mayfly_lane,setup_slack_ns,0.003641
 mayfly_lane,synth_cells,28433
 mayfly_lane,timed_endpoints,21668
 mayfly_lane,wire_length_um,254259
-mayfly_sju,bench_cycles,8584
+mayfly_sju,bench_cycles,8623
 mayfly_sju,bench_intersect_results_per_cycle,3.9844
-mayfly_sju,bench_lane_peak_end_ns,3992.89
-mayfly_sju,bench_lane_peak_start_ns,3979.57
-mayfly_sju,bench_peak_end_ns,7604.39
-mayfly_sju,bench_peak_start_ns,220.668
+mayfly_sju,bench_lane_peak_end_ns,4027.52
+mayfly_sju,bench_lane_peak_start_ns,4014.2
+mayfly_sju,bench_peak_end_ns,7639.02
+mayfly_sju,bench_peak_start_ns,255.3
 mayfly_sju,bench_results_per_cycle,3.9914
-mayfly_sju,cell_area_um2,10264.5
-mayfly_sju,core_area_um2,112504
-mayfly_sju,die_area_um2,112748
-mayfly_sju,excepted_endpoints,368
-mayfly_sju,exceptions,13
-mayfly_sju,hold_slack_ns,-0.009614
+mayfly_sju,cell_area_um2,10205.8
+mayfly_sju,core_area_um2,112545
+mayfly_sju,die_area_um2,112788
+mayfly_sju,excepted_endpoints,380
+mayfly_sju,exceptions,15
+mayfly_sju,hold_slack_ns,-0.024903
 mayfly_sju,max_delays_ns,0.8889
 mayfly_sju,period_ns,0.8889
-mayfly_sju,power_mw,270.054
-mayfly_sju,setup_slack_ns,-0.134297
-mayfly_sju,synth_cells,50558
-mayfly_sju,timed_endpoints,55741
-mayfly_sju,wire_length_um,1.08354e+06
+mayfly_sju,power_mw,270.316
+mayfly_sju,setup_slack_ns,-0.159383
+mayfly_sju,synth_cells,51159
+mayfly_sju,timed_endpoints,55881
+mayfly_sju,wire_length_um,1.06979e+06
