@@ -396,3 +396,13 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - 0 after 22 iterations (7,263 s); sign-off drc and lvs pass once the top's vias are renamed
      - die 450.63 x 250.29 um (112,788 um2), 52.0%
      - ``28_top_area_floorplan.rst``
+   * - 29
+     - top, the RTL whose writes wait for the synchronized ``hresetn`` (commit ``adf1322``), from synthesis on run 28's floorplan
+     - sign-off of the detailed route without its ECO round
+     - -122.4 ps after global route; -159.4 ps at sign-off (met at TT and FF)
+     - -35,580 ps after global route
+     - -16.5 ps after global route; at sign-off met at SS, -7.9 ps at TT, -22.8 ps at FF, -24.9 ps in shift at SS
+     - 0
+     - 0 after 43 iterations (8,343 s); drc and lvs pass
+     - die 450.63 x 250.29 um (112,788 um2); SIGNOFF FAIL, 24 checks (clocks: 6 clock pins at 62.9 ps of slew at TT)
+     - ``29_top_hresetn_write_wait.rst``
