@@ -111,3 +111,9 @@ Own checks
      shift-FF  setup: WNS 770.7 ps; hold: WNS -22.8 ps, 314 endpoints failing
 
   Hold ending in a lane reads +8.0 ps at FF and +24.2 ps at SS, so the lanes' inputs meet hold in the flat hierarchy, at the 8 ps margin of the lane's repair; the misses end in the top.
+- ``make ir-scaled IR_OUT=build/own_checks/ir_scaled_run29`` at 1.25 times sign-off's workload power (270.37 mW for the unit; estimates on the SRAM power figures): the lane passes (VDD 0.35%, VSS 0.39% against 0.50%); the top fails (VDD 2.83% at ``u_lane2``, VSS 3.05% at ``u_staging_ram3``, against 2.5%), and lane and top added read 3.18% and 3.44% against 3.0%. Its first attempt stopped before any figure, since the lane's sign-off report was older than ``signoff/mayfly_lane.toml`` in this checkout; it ran after the lane's sign-off below.
+
+The lane's sign-off on this RTL
+-------------------------------
+
+The lane's layout (run 26) is unchanged, but its sign-off runs the unit bench and lists every RTL file among its inputs. ``signoff run signoff/mayfly_lane.toml --release`` on commit ``d93ab36`` gave SIGNOFF FAIL with 28 checks passed: only its record check failed, on ``bench_peak_start_ns: 255.3, recorded as 226 (within 4.52)``. The register file's writes now take three more wait states, so the bench's descriptor writes end about 29 ns later. ``--record`` (commit ``ef0bd38``) then gave SIGNOFF PASS with 28 checks and wrote the lane's new bench figures and power (47.7353 mW against 47.721 mW) to ``runs/signoff.csv``. ``--release`` after it gives SIGNOFF PASS with 29 checks, the record check included. ``signoff run signoff/mayfly_sju.toml --only levels --out build/signoff/mayfly_sju_levels`` then passes.

@@ -1,10 +1,10 @@
 name,figure,value
-mayfly_lane,bench_cycles,8590
+mayfly_lane,bench_cycles,8623
 mayfly_lane,bench_intersect_results_per_cycle,3.9844
-mayfly_lane,bench_lane_peak_end_ns,3998.22
-mayfly_lane,bench_lane_peak_start_ns,3984.9
-mayfly_lane,bench_peak_end_ns,7609.72
-mayfly_lane,bench_peak_start_ns,225.996
+mayfly_lane,bench_lane_peak_end_ns,4027.52
+mayfly_lane,bench_lane_peak_start_ns,4014.2
+mayfly_lane,bench_peak_end_ns,7639.02
+mayfly_lane,bench_peak_start_ns,255.3
 mayfly_lane,bench_results_per_cycle,3.9914
 mayfly_lane,cell_area_um2,4648.98
 mayfly_lane,core_area_um2,17732.9
@@ -13,7 +13,7 @@ mayfly_lane,excepted_endpoints,0
 mayfly_lane,exceptions,2
 mayfly_lane,hold_slack_ns,0.007533
 mayfly_lane,period_ns,0.8889
-mayfly_lane,power_mw,47.721
+mayfly_lane,power_mw,47.7353
 mayfly_lane,setup_slack_ns,0.003641
 mayfly_lane,synth_cells,28433
 mayfly_lane,timed_endpoints,21668

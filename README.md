@@ -8,8 +8,8 @@ The routed top of run 29, its detailed route without the ECO round: the four lan
 
 **Status.** The lane is signed off; the top is not.
 
-- **Lane.** Run 26 (`runs/26_lane_hold_margin.rst`) is the lane rebuilt from synthesis with its ECO's hold repair at the lane's 8 ps margin. `signoff run signoff/mayfly_lane.toml --record` gives SIGNOFF PASS with 28 checks at commit `8def9f4` (`runs/signoff.csv`): setup +3.6 ps at SS and hold +7.5 ps at FF, so the 8 ps that the repair aimed for is missed by 0.5 ps at sign-off while hold is met. `--release` gives SIGNOFF PASS with 29 checks, the record check included.
-- **Top.** Run 29 (`runs/29_top_hresetn_write_wait.rst`) lays out the current RTL (commit `adf1322`, after the operand feed's index, the synchronized `hresetn` assertion and the write that waits for it, under Freeze below) from synthesis with this commit's flow on run 26's lanes, on the floorplan held to the specification's area (450.63 x 250.29 um, 112,788 um2). Its detailed route reached zero violations in 8,343 s. Its ECO round (about three and a half hours on run 28) did not run: the final database is the detailed route as it stands (`make sju-final SJU_ECO=none`). `signoff run signoff/mayfly_sju.toml --record` on it gives SIGNOFF FAIL with 24 checks passed; `--release` has not run. Open on their pending rows: setup -159.4 ps at SS (1,084 endpoints, the jobs' read pointer through the transfer queues' read path), met at TT and FF; output setup -17.1 ps at SS; hold met at SS in the functional mode, -7.9 ps at TT and -22.8 ps at FF (211 endpoints), and -24.9 ps in the shift mode at SS (`core_rst_n` into its synchronizer); 423 slew pins at SS and 2 load pins; IR VDD 2.26% and VSS 2.45% (estimates). Failed: clocks, where 6 clock pins of the transfer queues read 62.9 ps of slew at TT against 60 ps (port skew passes, 32.9 ps at SS against 44.4 ps); and levels, because the lane's release report named rtl/mayfly_regfile.sv among its inputs and predates this RTL (the lane's `--release`, run again on this commit, and the top's `--only levels` after it are in the run record). Routing, drc, lvs, equivalence, crossings, the benches, the 24 gate-level runs and mutants pass. `make scan-shift` and `make bist-gates` pass on its netlists, `make flat-timing` fails all four runs and `make ir-scaled` is in the run record. The hand-off package (`make handoff`, 20 files) is built from run 29. Runs 18 and 22b were built on earlier RTL by the flow of commit `c6c70e5` (three ECO rounds): run 22b's `--record` gave SIGNOFF OPEN with 26 checks passed (setup -134.3 ps at SS).
+- **Lane.** Run 26 (`runs/26_lane_hold_margin.rst`) is the lane rebuilt from synthesis with its ECO's hold repair at the lane's 8 ps margin. `signoff run signoff/mayfly_lane.toml --record` gives SIGNOFF PASS with 28 checks, first at commit `8def9f4` and again on the current RTL (commit `ef0bd38`), whose register file moves the unit bench's figures that the lane's record also holds (peak start 255.3 ns against 226.0 ns; `runs/signoff.csv`): setup +3.6 ps at SS and hold +7.5 ps at FF, so the 8 ps that the repair aimed for is missed by 0.5 ps at sign-off while hold is met. `--release` on the current RTL gives SIGNOFF PASS with 29 checks, the record check included.
+- **Top.** Run 29 (`runs/29_top_hresetn_write_wait.rst`) lays out the current RTL (commit `adf1322`, after the operand feed's index, the synchronized `hresetn` assertion and the write that waits for it, under Freeze below) from synthesis with this commit's flow on run 26's lanes, on the floorplan held to the specification's area (450.63 x 250.29 um, 112,788 um2). Its detailed route reached zero violations in 8,343 s. Its ECO round (about three and a half hours on run 28) did not run: the final database is the detailed route as it stands (`make sju-final SJU_ECO=none`). `signoff run signoff/mayfly_sju.toml --record` on it gives SIGNOFF FAIL with 24 checks passed; `--release` has not run. Open on their pending rows: setup -159.4 ps at SS (1,084 endpoints, the jobs' read pointer through the transfer queues' read path), met at TT and FF; output setup -17.1 ps at SS; hold met at SS in the functional mode, -7.9 ps at TT and -22.8 ps at FF (211 endpoints), and -24.9 ps in the shift mode at SS (`core_rst_n` into its synchronizer); 423 slew pins at SS and 2 load pins; IR VDD 2.26% and VSS 2.45% (estimates). Failed: clocks, where 6 clock pins of the transfer queues read 62.9 ps of slew at TT against 60 ps (port skew passes, 32.9 ps at SS against 44.4 ps); and levels, because the lane's release report lists every RTL file among its inputs and predated the register file's change; after the lane's `--record` and `--release` on this RTL, `signoff run signoff/mayfly_sju.toml --only levels` passes. Routing, drc, lvs, equivalence, crossings, the benches, the 24 gate-level runs and mutants pass. `make scan-shift` and `make bist-gates` pass on its netlists, `make flat-timing` fails all four runs (hold ending in a lane is met, +8.0 ps at FF) and `make ir-scaled` fails at the top (2.83% and 3.05% against 2.5%, estimates). The hand-off package (`make handoff`, 20 files) is built from run 29. Runs 18 and 22b were built on earlier RTL by the flow of commit `c6c70e5` (three ECO rounds): run 22b's `--record` gave SIGNOFF OPEN with 26 checks passed (setup -134.3 ps at SS).
 - **Function.** Every bench run passes, including the intake's; the intersection at the full feed gives 3.9844 results a cycle against 3.98 and the workload 3.9914.
 
 RTL freeze was declared at `aed0971`; the changes after it, each with its reason, are listed under Freeze below. Figures name their runs; figures that rest on the typical-only SRAM views or on the SRAM power estimates are estimates.
@@ -29,7 +29,7 @@ RTL freeze was declared at `aed0971`; the changes after it, each with its reason
 | channel between lanes | at most 12 um | 11.87 um | 13 |
 | SLVT share | at most 28% | lane 7.17% (final), top 25.28% (run 29 final, 17,308 of 68,469 cells) (`scripts/slvt_share.tcl`) | 10, 29 |
 | static IR drop at the workload's power | lane 0.4%, top 2.0% | lane VDD 0.281%, VSS 0.318%; top at sign-off on run 29's final database VDD 2.26% (at `u_lane2`) and VSS 2.45% (at `u_staging_ram3`), estimates on the SRAM power figures, on run 17's grid; not met | 26, 29 |
-| static IR drop at 1.25 times | 0.5% lane, 2.5% top, 3% summed | lane VDD 0.35%, VSS 0.40% (run 26); top VDD 2.89%, VSS 3.06%; summed 3.25% and 3.46% (`make ir-scaled` on run 18's final database, estimates, as on run 17's same grid); not met | 10, 18 |
+| static IR drop at 1.25 times | 0.5% lane, 2.5% top, 3% summed | lane VDD 0.35%, VSS 0.39%; top VDD 2.83%, VSS 3.05%; summed 3.18% and 3.44% (`make ir-scaled` on run 29's final database and lane run 26, estimates, on run 17's grid); not met | 26, 29 |
 | DRC, LVS, routing, antennas | no error | lane passes; top at sign-off on run 29's final database: routing, LVS and DRC pass (no judged marker from the deck's rules); antennas not applicable (the kit has no antenna rules) | 10, 29 |
 | results a cycle, dense unions of 1, 2, 8, 512 windows | at least 3.98 | 3.9914 | bench `test=workload` |
 | results a cycle, intersection at the full feed | at least 3.98 | 3.9844 | bench `test=intersect_rate` |
