@@ -116,4 +116,4 @@ Own checks
 The lane's sign-off on this RTL
 -------------------------------
 
-The lane's layout (run 26) is unchanged, but its sign-off runs the unit bench and lists every RTL file among its inputs. ``signoff run signoff/mayfly_lane.toml --release`` on commit ``d93ab36`` gave SIGNOFF FAIL with 28 checks passed: only its record check failed, on ``bench_peak_start_ns: 255.3, recorded as 226 (within 4.52)``. The register file's writes now take three more wait states, so the bench's descriptor writes end about 29 ns later. ``--record`` (commit ``ef0bd38``) then gave SIGNOFF PASS with 28 checks and wrote the lane's new bench figures and power (47.7353 mW against 47.721 mW) to ``runs/signoff.csv``. ``--release`` after it gives SIGNOFF PASS with 29 checks, the record check included. ``signoff run signoff/mayfly_sju.toml --only levels --out build/signoff/mayfly_sju_levels`` then passes.
+The lane's layout (run 26) is unchanged, but its sign-off runs the unit bench and lists every RTL file among its inputs. ``signoff run signoff/mayfly_lane.toml --release`` on commit ``adf1322`` gave SIGNOFF FAIL with 28 checks passed: only its record check failed, on ``bench_peak_start_ns: 255.3, recorded as 226 (within 4.52)``. The register file's writes now take three more wait states, so the bench's descriptor writes end about 29 ns later. ``--record`` (commit ``ef0bd38``) then gave SIGNOFF PASS with 28 checks and wrote the lane's new bench figures and power (47.7353 mW against 47.721 mW) to ``runs/signoff.csv``. ``--release`` after it gives SIGNOFF PASS with 29 checks, the record check included. ``signoff run signoff/mayfly_sju.toml --only levels --out build/signoff/mayfly_sju_levels`` then passes.
