@@ -56,8 +56,9 @@ set_output_delay {*}$bus_outside -min 0 $bus_outputs
 # hresetn may fall at any time. Its fall reaches the hclk domain's flops only through the register file's
 # two-stage synchronizer (u_regfile.u_hresetn_sync), which holds their reset high until then. No launch decision
 # or request payload reads the port: a request launches from flops only, and a write only once the synchronizer
-# shows the port high at the edge after the one that sampled its data, so a write that the fall abandons never
-# takes the values of a manager in reset. Only its release is timed.
+# shows the port high at the edge after the one that sampled its data. That wait is counted from launch_pending
+# by a counter that no bus input loads, so whatever each bus-sampling flop takes at an edge inside the fall's
+# window, a write that the fall abandons never takes the values of a manager in reset. Only its release is timed.
 set_false_path -fall_from [get_ports hresetn]
 
 # Chain inputs carry no function in this mode but reach scan pins, so they get the operand budget against the

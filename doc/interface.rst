@@ -251,7 +251,7 @@ AHB-Lite register file
 
 A transfer starts when ``hsel``, ``htrans[1]`` and ``hready`` are high in an address phase. Address bits 1:0 are ignored. A transfer of any size other than a word, at any address, ends with an ERROR response and has no effect. An ERROR response takes two cycles, as AHB-Lite defines it. A word transfer to an address that is not in the table below ends OKAY, reads zero and has no effect. A write to a read-only register and a read of ``BIST_CONTROL`` also end OKAY and have no effect, and the read returns zero.
 
-Registers in the ``hclk`` domain answer with no wait state. Every other register and the descriptor table live in the core domain. An access to them is carried across by a request and acknowledge handshake. A single read takes five wait states and a single write eight: a write is sent to the core only once the synchronized ``hresetn`` shows that no reset was asserted before the edge after the one that sampled its data, so that a write abandoned by ``hresetn`` never takes effect with data or an address that a manager in reset drives. A read whose address phase is sampled at the edge that ends the previous core-domain access, or at the next edge, takes five to seven, because each request waits for the previous acknowledge to fall, and a write there takes eight or nine. A descriptor access can take one more while the dispatcher reads the table, and a write that starts the BIST up to three more while the operand ports stop.
+Registers in the ``hclk`` domain answer with no wait state. Every other register and the descriptor table live in the core domain. An access to them is carried across by a request and acknowledge handshake. A single read takes five wait states and a single write eight: a write is sent to the core only once the synchronized ``hresetn`` shows that no reset was asserted before the edge after the one that sampled its data, counted from the address phase by a counter that no bus input loads, so that a write abandoned by ``hresetn`` never takes effect with data or an address that a manager in reset drives. A read whose address phase is sampled at the edge that ends the previous core-domain access, or at the next edge, takes five to seven, because each request waits for the previous acknowledge to fall, and a write there takes eight or nine. A descriptor access can take one more while the dispatcher reads the table, and a write that starts the BIST up to three more while the operand ports stop.
 
 .. list-table::
    :header-rows: 1

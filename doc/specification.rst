@@ -292,7 +292,7 @@ Resets
 
 ``core_rst_n`` passes through two plain flops on both edges, so assertion as well as release reaches every core flop as a timed synchronous reset on one ``core_clk`` edge. An asynchronous assertion would reach the reset gates of different flops on different edges, so a write enable could be captured while its address was already cleared. ``scan_mode`` selects the port instead of the synchronizer, so the reset is controllable in test. Each lane registers its reset input once more. Every core flop with a reset uses it synchronously, because ASAP7 scan flops have no asynchronous reset. The core reset clears the descriptor valid flops but not the descriptor macro.
 
-``hresetn`` can be asserted at any time and is released synchronously to ``hclk`` by the AHB-Lite system. Its assertion passes two plain flops (``u_regfile.u_hresetn_sync``) before it reaches the ``hclk`` domain's flops, so they all enter reset on one edge, for the same reason as the core reset. The domain's reset is the port or the synchronizer's output, so the release reaches every flop directly, as a timed input, and a transfer in the first address phase after release meets flops that are already out of reset. The launch decision and the request's payload come from flops only, so the request flop and the payload flops load on one edge. The address phase is held in flops at its edge, the write data at the first edge of the data phase. A request is launched only while the synchronizer's output is high, and a write only from the fourth edge after its address phase, when that output shows ``hresetn`` high at the edge after the one that sampled its data. A manager enters reset with ``hresetn`` and may then drive other values, so an assertion at or before any edge that sampled a write's address, write flag or data has reached the synchronizer's output before the write could launch, and the write is abandoned. A read changes nothing and launches from the first edge after its address phase; its write flag is held in the flop that chooses the wait, so an assertion that corrupts the flag gives either a read or a write that waits.
+``hresetn`` can be asserted at any time and is released synchronously to ``hclk`` by the AHB-Lite system. Its assertion passes two plain flops (``u_regfile.u_hresetn_sync``) before it reaches the ``hclk`` domain's flops, so they all enter reset on one edge, for the same reason as the core reset. The domain's reset is the port or the synchronizer's output, so the release reaches every flop directly, as a timed input, and a transfer in the first address phase after release meets flops that are already out of reset. The launch decision and the request's payload come from flops only, so the request flop and the payload flops load on one edge. The address phase is held in flops at its edge, the write data at the first edge of the data phase. A request is launched only while the synchronizer's output is high, and a write only from the fourth edge after its address phase, when that output shows ``hresetn`` high at the edge after the one that sampled its data. The wait is counted by a counter that no bus input loads: it is cleared while no request is pending and counts the edges after ``launch_pending`` rises, and the write data is sampled when it reads 0. A fall inside an edge's capture window leaves each flop that samples the bus free to take the old or the new value on its own, so the decision whether a write waits, and how long, rests on no such flop. A manager enters reset with ``hresetn`` and may then drive other values, so an assertion at or before any edge that sampled a write's address, write flag or data has reached the synchronizer's output before the write could launch, and the write is abandoned. A read changes nothing and launches from the first edge after its address phase; its write flag is held in the flop that chooses the wait, so an assertion that corrupts the flag gives either a read or a write that waits.
 
 The crossing's address, write flag and write data registers have no reset. They load only when a new request is launched, after the acknowledge has been seen low, and hold until the acknowledge has been seen low again. A reset of the ``hclk`` domain therefore never changes them while the core captures them.
 

@@ -59,8 +59,10 @@ hresetn-assert:
 
 # each bad register file must fail with an access that software did not issue: the one that takes hresetn
 # straight into its launch, and the one that launches a write with data sampled two edges before the
-# synchronized hresetn can show a fall, and the one that launches a write one edge early
-hresetn_cases := hresetn_regfile_unsynchronized hresetn_regfile_late_payload hresetn_regfile_write_one_edge_early
+# synchronized hresetn can show a fall, the one that launches a write one edge early, and the one whose write
+# wait is loaded from the bus at the address-phase edge
+hresetn_cases := hresetn_regfile_unsynchronized hresetn_regfile_late_payload hresetn_regfile_write_one_edge_early \
+  hresetn_regfile_bus_loaded_wait
 
 hresetn-assert-selftest: $(addprefix hresetn-assert-case-,$(hresetn_cases))
 

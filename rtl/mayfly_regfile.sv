@@ -47,7 +47,7 @@ module mayfly_regfile (
   logic        answered;
   logic [7:0]  address_phase_address;
   logic        address_phase_write;
-  logic [1:0]  phase_count;
+  logic [1:0]  write_wait_count;
   logic [31:0] data_phase_write_data;
   logic [31:0] local_read_data;
 
@@ -112,11 +112,13 @@ module mayfly_regfile (
   // payload flops load on one edge. A write launches only when the synchronizer shows hresetn high at the edge
   // after the one that sampled its data (the fourth edge after its address phase): an assertion at or before any
   // edge that sampled the write's address, write flag or data has then reached the synchronizer's output, so a
-  // manager entering reset can never supply any part of a write. A read has no effect and launches from the
-  // first edge after its address phase on; the flop that holds its write flag is the one that chooses the wait, so a write flag that an
-  // assertion corrupts makes either a read or a write that waits.
+  // manager entering reset can never supply any part of a write. The wait is counted by write_wait_count, which
+  // no bus input loads: it is cleared while launch_pending is low and counts edges while it is high. A read has
+  // no effect and launches from the first edge after its address phase on; the flop that holds its write flag
+  // is the one that chooses the wait, so a write flag that an assertion corrupts makes either a read or a write
+  // that waits.
   assign launch = hresetn_sync && launch_pending && ready_sync && !acknowledge_sync &&
-                  (!address_phase_write || phase_count == 2'd0);
+                  (!address_phase_write || write_wait_count == 2'd3);
   assign answered = request && ready_sync && acknowledge_sync;
 
   // transfer sequence
@@ -157,17 +159,22 @@ module mayfly_regfile (
     end
   end
 
-  // address phase, then the first edge of the data phase, which samples the write data; the count gives the
-  // edges since the address phase, up to three
+  // address phase; the write data is sampled at the first edge of the data phase, when write_wait_count reads 0
   always_ff @(posedge hclk) begin
     if (hreadyout && transfer) begin
       address_phase_address <= {descriptor_space, haddr[8:2]};
       address_phase_write <= hwrite;
-      phase_count <= 2'd3;
-    end else if (phase_count != 2'd0) begin
-      phase_count <= phase_count - 2'd1;
     end
-    if (launch_pending && phase_count == 2'd3) begin
+  end
+
+  // edges since launch_pending rose, up to three; loaded from launch_pending only
+  always_ff @(posedge hclk) begin
+    if (!launch_pending) begin
+      write_wait_count <= 2'd0;
+    end else if (write_wait_count != 2'd3) begin
+      write_wait_count <= write_wait_count + 2'd1;
+    end
+    if (launch_pending && write_wait_count == 2'd0) begin
       data_phase_write_data <= hwdata;
     end
   end

@@ -116,7 +116,7 @@ reason = "core_rst_n reaches only the two-stage synchronizer u_reset_sync.u_sync
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-reason = "hresetn falls at any time and rises synchronously to hclk. Its fall reaches the hclk domain's flops only through the two-stage synchronizer u_regfile.u_hresetn_sync, which holds their reset high until then, and its rise reaches them directly as a timed bus input. The launch decision and the payload (address, write flag, write data) come from flops, so they load on one edge; a request launches only while the synchronizer's output is high, and a write only once it shows hresetn high at the edge after the one that sampled its data, so no write carries a value sampled at an edge at which hresetn may already have been low. A read has no effect. make hresetn-assert sweeps the fall over a write with the manager entering reset at the fall"
+reason = "hresetn falls at any time and rises synchronously to hclk. Its fall reaches the hclk domain's flops only through the two-stage synchronizer u_regfile.u_hresetn_sync, which holds their reset high until then, and its rise reaches them directly as a timed bus input. The launch decision and the payload (address, write flag, write data) come from flops, so they load on one edge; a request launches only while the synchronizer's output is high, and a write only once it shows hresetn high at the edge after the one that sampled its data, a wait counted from launch_pending by a counter that no bus input loads, so no write carries a value sampled at an edge at which hresetn may already have been low. A read has no effect. make hresetn-assert sweeps the fall over a write with the manager entering reset at the fall, including a window at the address-phase edge in which launch_pending and the address-phase flops take the write and the other flops do not"
 
 [[crossing]]
 scheme = "qualified"

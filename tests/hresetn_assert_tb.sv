@@ -143,7 +143,10 @@ module hresetn_assert_tb;
   // A manager enters reset with hresetn: from the fall it drives HSEL low, HTRANS IDLE and the reset values of
   // HADDR, HWRITE and HWDATA, until hresetn rises. A fall inside an edge's capture window leaves that edge's flops
   // free to read hresetn and the bus either way: the window either makes them unknown at that edge, or shows the
-  // bus flops the reset values and the synchronizer hresetn still high.
+  // bus flops the reset values and the synchronizer hresetn still high. A third window at the address-phase edge
+  // lets the bus-sampling flops disagree among themselves: launch_pending, hreadyout and the address-phase flops
+  // take the write, while every other flop, the write wait among them, sees no transfer and the synchronizer
+  // reads hresetn high.
   task automatic manager_reset();
     force hsel = 1'b0;
     force htrans = 2'b00;
@@ -158,6 +161,22 @@ module hresetn_assert_tb;
     force haddr = 12'hxxx;
     force hwrite = 1'bx;
     force hwdata = 32'hxxxx_xxxx;
+  endtask
+
+  // the values that the flops named here take from a write's address phase, set just after the edge
+  logic [7:0] taken_address;
+
+  task automatic take_address_phase(logic [11:0] address);
+    taken_address = {address[11:9] == 3'b010, address[8:2]};
+    force dut.launch_pending = 1'b1;
+    force dut.hreadyout = 1'b0;
+    force dut.address_phase_address = taken_address;
+    force dut.address_phase_write = 1'b1;
+    #(0.001);
+    release dut.launch_pending;
+    release dut.hreadyout;
+    release dut.address_phase_address;
+    release dut.address_phase_write;
   endtask
 
   task automatic manager_release();
@@ -176,6 +195,12 @@ module hresetn_assert_tb;
     write(target, old_data, completed);
     if (!completed) fail($sformatf("%s: the write of %h to %h did not complete", name, old_data, target));
     settle();
+    // in the third window the write before the abandoned one goes to another register, with other data
+    if (window == 3) begin
+      write(DESCRIPTOR_7, DATA_7, completed);
+      if (!completed) fail($sformatf("%s: the write of %h to %h did not complete", name, DATA_7, DESCRIPTOR_7));
+      settle();
+    end
     executed.delete();
     if (after_release) begin
       @(posedge hclk);
@@ -203,6 +228,12 @@ module hresetn_assert_tb;
           #(HCLK_PERIOD_NS / 2.0 - WINDOW_NS);
           manager_reset();
           #(2 * WINDOW_NS);
+        end else if (window == 3) begin
+          // the fall inside the window of the address-phase edge, taken by some bus-sampling flops and not others
+          #(HCLK_PERIOD_NS / 2.0 - WINDOW_NS);
+          manager_reset();
+          #(2 * WINDOW_NS);
+          take_address_phase(target);
         end else begin
           #(1.5 * HCLK_PERIOD_NS + fall_ns);
         end
@@ -237,10 +268,14 @@ module hresetn_assert_tb;
       run_case($sformatf("%s: fall in the window of edge %0d", what, edge_number), target, old_data, new_data, edge_number, 0.0, 1);
     for (int edge_number = 0; edge_number <= 5; edge_number++)
       run_case($sformatf("%s: fall in the window of edge %0d, read high by the synchronizer", what, edge_number), target, old_data, new_data, edge_number, 0.0, 2);
+    run_case($sformatf("%s: fall in the window of edge 0, taken by launch_pending and the address-phase flops only", what),
+             target, old_data, new_data, 0, 0.0, 3);
     // an access in the first cycle after a release, and hresetn asserted again in the window of each edge of it
     for (int edge_number = 0; edge_number <= 5; edge_number++)
       run_case($sformatf("%s: fall in the window of edge %0d of the first access after a release", what, edge_number),
                target, old_data, new_data, edge_number, 0.0, 1, 1);
+    run_case($sformatf("%s: fall in the window of edge 0 of the first access after a release, taken by launch_pending and the address-phase flops only", what),
+             target, old_data, new_data, 0, 0.0, 3, 1);
     // from 1.25 ns before the address-phase edge (edge 0) to edge 5, in steps of 0.25 ns
     for (int step = 0; step < 56; step++)
       run_case($sformatf("%s: fall %0.2f ns from edge 1", what, 0.25 * step - 3.75), target, old_data, new_data, 0, 0.25 * step - 3.75, 0);

@@ -64,6 +64,7 @@ RTL freeze was declared at commit `aed0971`. Changes after it, each with its rea
 | the operand feed reads a beat's end at an unsigned index (`limit[half ? BEAT_ELEMENTS : HALF_BEAT_ELEMENTS]`) | a signed index read `limit[-8]`, outside the vector, for a cursor in the upper half of a beat, which reads unknown in a four-state simulation (IEEE 1800-2017, 11.5.1); in the check's elaborated dispatcher the job's full beat stalled and gave no result | `make four-state` carries one job through both operand ports and the result port, and fails on the old feed (`make four-state-selftest`) |
 | `hresetn`'s assertion passes a two-stage synchronizer, its release reaches the `hclk` flops directly, and a request launches from flops only, on the synchronized reset; the minimum low time is 10 `hclk` cycles | an asynchronous assertion at the launch edge could start a request whose address and data came from two accesses | `make hresetn-assert`, which fails on the register file that takes `hresetn` straight into its launch (`make hresetn-assert-selftest`) |
 | a write holds its data from the first edge of its data phase and launches only when the synchronized `hresetn` shows the port high at the edge after that one (eight wait states for a single write, five for a read, as before) | a write abandoned by `hresetn` could take effect with the data or address that a manager in reset drives, since the launch at the edge after the fall still loaded `hwdata` | `make hresetn-assert`, whose manager now enters reset at the fall; it fails on the register file that launched at the edge after the address phase and on one that launches a write one edge early (`make hresetn-assert-selftest`) |
+| a write's wait is counted from `launch_pending` by a counter that no bus input loads, and its data is sampled when that counter reads 0 (eight wait states for a single write, as before) | the wait rested on a count loaded from the bus decode at the address-phase edge: a fall inside that edge's window could leave the count at 0 while `launch_pending` and the address-phase flops took the write, which then launched at the next edge with the previous write's data | `make hresetn-assert`, with a window at the address-phase edge in which `launch_pending` and the address-phase flops take the write and the other flops do not; it fails on the previous register file (`make hresetn-assert-selftest`) |
 
 ## Layout of the repository
 
