@@ -3,7 +3,7 @@ MAYFLY-SJU hand-off views
 
 MAYFLY-SJU is handed to the accelerator's top-level team as one hard macro, ``mayfly_sju``, placed 16 times. ``make handoff`` writes every view of the package into one folder (``HANDOFF_DIR``, by default ``build/handoff``) from the closed databases of both levels, and lists the files with their checksums in ``MD5SUMS``. It builds no flow stage. Every input is checked before it is used: it must exist and be no older than the database that it was written from, and the rule stops otherwise. The views are generated, not committed.
 
-The package is written from the routed top of run 29, its detailed route without the ECO round (``build/mayfly_sju/final``), and the signed-off lane of run 26 after its hold ECO (``build/mayfly_lane/final`` and the lane's views). The top is not signed off. Its misses are listed in ``signoff/pending`` and its margins in the margin note. The same command writes the final package once the closure runs end.
+The package is written from the routed top of run 30, its detailed route without the ECO round (``build/mayfly_sju/final``), and the signed-off lane of run 26 after its hold ECO (``build/mayfly_lane/final`` and the lane's views). The top is not signed off. Its misses are listed in ``signoff/pending`` and its margins in the margin note. The same command writes the final package once the closure runs end.
 
 Files
 -----
@@ -17,7 +17,7 @@ Files
      - leaves out
    * - ``mayfly_sju.gds``
      - layout of the unit with the four lanes merged in, copied from the top's final stage
-     - ``make sju-final``, top run 29, lane GDS of run 26
+     - ``make sju-final``, top run 30, lane GDS of run 26
      - layouts of the SRAM macros, which the kit does not have (their cells are empty by name)
    * - ``mayfly_sju.lef``
      - abstract of the unit: outline 450.63 x 250.29 um, signal pins on M4 to M7, supply pins on M1, M2, M8 and M9, every routing layer obstructed
@@ -77,7 +77,7 @@ Each timing model is written in an OpenROAD session that holds one corner alone,
 
 The unit's views are written from a copy of the functional SDC in which the port drivers leave out the clock ports (``all_inputs -no_clocks``), because ``write_timing_model`` counts a clock port's driving cell into every arc. The data ports keep their ``BUFx2_ASAP7_75t_R`` drivers. The lane's views carry no port drivers at all.
 
-The mean register clock arrival in the unit's views is 570.8 ps for ``core_clk`` and 73.4 ps for ``hclk`` at SS, 436.2 and 55.9 ps at TT, and 359.2 and 46.1 ps at FF (top run 29, the final stage's extraction, no driver on the clock port). Sign-off reads a mean of 578.8 ps for ``core_clk``'s port registers at SS on run 29 with the port's driver and its own extraction. Every figure rests on the SRAM macros' typical-only Liberty views and is an estimate.
+The mean register clock arrival in the unit's views is 540.9 ps for ``core_clk`` and 74.1 ps for ``hclk`` at SS, 413.8 and 56.0 ps at TT, and 341.1 and 46.0 ps at FF (top run 30, the final stage's extraction, no driver on the clock port). Sign-off reads a mean of 549.0 ps for ``core_clk``'s port registers at SS on run 30 with the port's driver and its own extraction. Every figure rests on the SRAM macros' typical-only Liberty views and is an estimate.
 
 Both SDC files source ``/opt/signoff/sdc.tcl`` from the sign-off command's installation. Its ``at_mean_arrival`` gives each port budget the clock with ``-reference_pin`` set to the register clock pin nearest the mean arrival, so the budgets count from the mean clock arrival at the port registers. A team without that command replaces each ``at_mean_arrival`` call with ``-clock core_clk`` or ``-clock hclk`` and adds the mean arrival above to each delay.
 

@@ -406,3 +406,13 @@ Each row is a run that decided something. Clocks are ideal and hold is not repai
      - 0 after 43 iterations (8,343 s); drc and lvs pass
      - die 450.63 x 250.29 um (112,788 um2); SIGNOFF FAIL, 24 checks (clocks: 6 clock pins at 62.9 ps of slew at TT)
      - ``29_top_hresetn_write_wait.rst``
+   * - 30
+     - top, the RTL whose write wait no bus input loads (commit ``7c0cf30``), from synthesis on run 28's floorplan
+     - sign-off of the detailed route without its ECO round
+     - -121.6 ps after global route; -150.6 ps at sign-off (met at TT and FF)
+     - -37,587 ps after global route
+     - -10.1 ps after global route; at sign-off -5.7 ps at SS, -18.7 ps at TT, -24.2 ps at FF, in both modes
+     - 0
+     - 0 after 26 iterations (5,488 s); drc and lvs pass
+     - die 450.63 x 250.29 um (112,788 um2); SIGNOFF OPEN, 26 checks (ir, slack and electrical open)
+     - ``30_top_hresetn_wait_count.rst``

@@ -25,16 +25,16 @@ mayfly_sju,bench_lane_peak_start_ns,4014.2
 mayfly_sju,bench_peak_end_ns,7639.02
 mayfly_sju,bench_peak_start_ns,255.3
 mayfly_sju,bench_results_per_cycle,3.9914
-mayfly_sju,cell_area_um2,10205.8
+mayfly_sju,cell_area_um2,10132.4
 mayfly_sju,core_area_um2,112545
 mayfly_sju,die_area_um2,112788
 mayfly_sju,excepted_endpoints,380
 mayfly_sju,exceptions,15
-mayfly_sju,hold_slack_ns,-0.024903
+mayfly_sju,hold_slack_ns,-0.024203
 mayfly_sju,max_delays_ns,0.8889
 mayfly_sju,period_ns,0.8889
-mayfly_sju,power_mw,270.316
-mayfly_sju,setup_slack_ns,-0.159383
-mayfly_sju,synth_cells,51159
+mayfly_sju,power_mw,269.247
+mayfly_sju,setup_slack_ns,-0.150574
+mayfly_sju,synth_cells,51130
 mayfly_sju,timed_endpoints,55881
-mayfly_sju,wire_length_um,1.06979e+06
+mayfly_sju,wire_length_um,1.06995e+06
