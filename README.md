@@ -102,7 +102,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the function check
 | `make flat-timing` | flat timing of the top with its four lanes, `func` and `shift` at SS and FF, from sign-off's netlists and parasitics |
 | `make ir-scaled` | static IR of VDD and VSS at 1.25 times the workload's power, both levels |
 | `make four-state` | four-state Icarus run of the unit and a lane after reset, with one job through both operand ports and the result port |
-| `make hresetn-assert` | the register file with an asynchronous `hresetn` assertion swept over an abandoned write to a descriptor and to `IRQ_ENABLE`, with the manager entering reset at the fall; each edge's capture window is modelled as unknown, and as read high by the synchronizer and low by the bus flops; at the address-phase edge also as taken by `launch_pending`, `hreadyout` and the address-phase flops and by no other flop |
+| `make hresetn-assert` | the register file with an asynchronous `hresetn` assertion swept over an abandoned write to a descriptor and to `IRQ_ENABLE`, with the manager entering reset at the fall; each edge's capture window is modelled as unknown, and as read high by the synchronizer and low by the bus flops; at the address-phase edge also as taken by `launch_pending`, `hreadyout` and the address-phase flops and by no other flop (other splits among the flops, at that edge or later ones, are not modelled) |
 | `make lane-check`, `make sju-check` | floorplan, scan, utilization, channel and SLVT checks |
 | `make own-checks-selftest`, `make netlist-sim-selftest`, `make four-state-selftest`, `make hresetn-assert-selftest` | each own check run on its bad inputs in `tests/cases/`, passing only when the check fails |
 | `scripts/run_bench.sh` | bench runs outside sign-off; `--latency` for the latency test |
